@@ -1,0 +1,143 @@
+.. ============================================================================
+.. design_review.rst        Cloudberry-SRE design review findings
+.. ============================================================================
+
+===============================
+Cloudberry-SRE Design Review
+===============================
+
+1 Review
+========
+
+Before design work started, the plan was read against the requirements by
+readers who had no part in it. They worked concrete cases through it and
+reported only faults that they could show, each with a failing case. A
+second reading of the plan added four cases (S1 to S4). Every fix below
+stands in the Cloudberry-SRE Specification, and no requirement was eased. A
+section number alone refers to the specification, and "Interface" to the
+Cloudberry-SRE Interface.
+
+A case is serious where it breaks a requirement or the stated behaviour,
+and minor where it leaves a rule unstated or a margin too thin. Bench runs
+belong to the top-level testbench (workload, resize, scales, longcodes,
+steps, malformed, access and resets), and flow runs to the implementation
+flow. A check that is not built yet is marked planned.
+
+2 First Reading
+===============
+
+The findings of the first reading are given in the following table.
+
+====  ======================================  ========  ============================================  ========================
+Id    Failing case                            Severity  Fix or reason for none                        Covered by
+====  ======================================  ========  ============================================  ========================
+R1    A reset of one domain alone, after an   serious   Each reset is synchronized into both          resets
+      odd number of toggles, makes the other            domains and clears both ends of every
+      domain see an event that never                    crossing. A granted access cut by
+      happened.                                         ``rst_n`` completes with SLVERR (10.2).
+
+R2    A table write decided on a stale idle   serious   The clk domain grants at the edge that        access
+      flag lands in the first cycles of a               decides header acceptance, and a header
+      tile whose header was taken at the                wins a tie. A refused access is answered
+      same edge.                                        SLVERR (9, Interface 3).
+
+R3    Rounding in B1 needs a 10 to 15-bit     serious   B0 carries the rounding adder, with the       B1 equivalence,
+      incrementer after the multiply, beyond            bit ``b`` on a kept tie-low cell, and B1      B1 timing
+      30 spare gates and the cycle.                     moves it to tie high (4.3, 13).
+
+R4    After ``rst_n`` alone in mid-tile, the  serious   A header is 0xFF followed by 0xD0 to 0xD3,    resets, malformed
+      next coded word is parsed as a header             which stuffing keeps out of coded data.
+      and the cut output packet never ends.             The input discards words up to the next
+                                                        header, and a cut output packet ends
+                                                        without ``tlast`` (2.3, 2.4, 10.2).
+
+R5    Two writes in consecutive ``axil_clk``  serious   Every event from ``axil_clk`` to ``clk`` is   access
+      cycles merge into one level, so the               a toggle (10.1, Interface 3).
+      second is lost but answered OKAY.
+
+R6    With a fixed 16-bit shift, 226 / 151    serious   A reciprocal half holds a 12-bit fraction     steps
+      rounds to 2 and step 1 does not fit.              and a 4-bit shift, exact for truncation
+                                                        and rounding at every step (4.1).
+
+R7    QT pairs in natural order change word   serious   A QT word pairs zigzag indices ``2i`` and     workload
+      56 times a block in zigzag order, 87              ``2i + 1`` (4.1), and the rotator emits
+      cycles for a 32-symbol block.                     zigzag order (6).
+
+R8    Header parse and window refill add      serious   The stream input prefetches the next          workload
+      about 3 cycles a tile, so 32-symbol               header and first bits (8).
+      blocks average above 64 cycles.
+
+R9    Tiles of different planes back to back  serious   The header names the plane, each plane        workload
+      use whichever quantization sets the               has its own sets, and the snapshot takes
+      registers hold.                                   them at header acceptance (9).
+
+R10   A 16-bit code with 9 extra bits leaves  serious   The decoder's bit buffer holds at least 43    longcodes
+      too few window bits for the next                  bits, so it keeps one symbol every two
+      lookup and costs a refill cycle.                  cycles (8).
+
+R11   DT0, DT1, TB1a and TB1b in one row      serious   DT1 is placed in the south row facing         first synthesis
+      need a wider core than the cells give,            DT0, and utilization counts the
+      and the core was sized before scan.               scan-replaced netlist with spares (11.1,
+                                                        11.2).
+
+R12   Stock buffering from the southwest      serious   A hand-placed trunk with at most two          clock tree insertion
+      root to the sinks under TB0b gives 3.0            regional levels and the gate below it,        measurement
+      to 3.3 ns of insertion delay.                     with ``axil_clk`` padded to match (11.4).
+
+R13   An 80 um channel between OB0 and OB1    serious   The channel is 160 um wide (11.2).            placement density map
+      is about 76% full.
+
+R14   At 180 degrees the first output block   minor     The drain-side read sequencer of the tile     scales
+      is input block 63, which the rotator              buffer sets the block order (1, 6).
+      cannot fetch.
+
+R15   The first DC difference of a tile is    minor     Both DC predictors are cleared at the         workload
+      taken against the last DC of another              start of every tile (3.1, 7).
+      plane's tile.
+
+R16   A table read while tiles stream finds   minor     Table reads need a grant like writes and      access
+      no free SRAM slot.                                are refused while a tile is in flight (9).
+
+R17   The B1 sticky and mask flops belong to  minor     Spare groups beside the register file run     B1 equivalence, resets
+      the ``axil_clk`` register file, and               on ``axil_clk``, and the B1 flops are         on the B1 RTL
+      their reset is unstated.                          cleared by ``axil_rst_n`` (13).
+
+R18   About 350 ``axil_clk`` flops cannot     minor     Chains 1 to 7 are balanced within 10%, and    planned: scan shift
+      fill a chain balanced with clk chains             chain 0 is no longer than they are (12).      simulation through
+      of 430 to 640 flops.                                                                            every chain
+
+R19   Without shared products, a 2 x 2        minor     A product serves both halves where they are   resize, scales
+      upscale needs 384 products a block.               neighbours in output order, and every
+                                                        scale pair is counted (5.3, 5.4).
+====  ======================================  ========  ============================================  ========================
+
+3 Second Reading
+================
+
+The cases of the second reading are given in the following table.
+
+====  ======================================  ========  ============================================  ========================
+Id    Failing case                            Severity  Fix or reason for none                        Covered by
+====  ======================================  ========  ============================================  ========================
+S1    Halving one axis and doubling the       serious   Partly fixed by the pass order (5.3), which   scales, which prints
+      other takes 512 products a block when             pairs the halves where the doubled axis is    the cycles per block
+      the doubled halves are not neighbours             horizontal in the output. Still open for      of every pair
+      in output order.                                  2 x 1/2 at 90 and 270 degrees and 1/2 x 2
+                                                        at 0 and 180 degrees, which take 128
+                                                        cycles a block (14).
+
+S2    The rounding bit is 0 in B0, so the     serious   The carry path stays in the netlist, since    planned: STA of the
+      carry path it opens in B1 is neither              the bit comes from a kept tie cell. B0        routed B0 database
+      timed nor repaired before the base                timing with the bit at 1 is checked before    with the rounding bit
+      layers are frozen.                                the base layers are frozen.                   at 1
+
+S3    With input DC step 16 and output step   serious   The requantized value is clamped to -1024     steps
+      1, neighbouring DC values of -1024 and            to 1023 for DC and -1023 to 1023 for AC
+      1024 give a difference with no                    (4.3).
+      baseline category.
+
+S4    A settings write whose request is       serious   Every access that needs a grant is refused    resets
+      cleared by ``rst_n`` alone is never               or completed with SLVERR during and across
+      answered, and the AXI4-Lite port                  a clk-domain reset (9, 10.2, Interface 3).
+      hangs.
+====  ======================================  ========  ============================================  ========================

@@ -1,0 +1,245 @@
+.. ============================================================================
+.. integration.rst        Cloudberry-SRE chip integration notes
+.. ============================================================================
+
+=================================
+Cloudberry-SRE Integration Notes
+=================================
+
+1 Design
+========
+
+Cloudberry-SRE is delivered as a flat hard block in IHP SG13G2. It takes
+tiles on a 32-bit AXI4-Stream input at the west edge and returns them scaled,
+rotated and re-encoded on a 32-bit AXI4-Stream output at the east edge.
+Tables and settings load through AXI4-Lite at the north edge, which also
+carries the interrupt. Clocks, resets and scan enter at the south edge. The
+block's behaviour is given in the Cloudberry-SRE Specification, and its
+ports and registers in the Cloudberry-SRE Interface.
+
+2 Pins
+======
+
+Every stream and AXI4-Lite port is registered at the block edge. The pin
+groups and the delay that the chip may use outside the block in the
+functional mode are given in the following table.
+
+=================  ==============================  =================  ==============================================
+Group              Ports                           Edge               Budget outside the block
+=================  ==============================  =================  ==============================================
+input stream       ``s_axis_*``                    west               3.8 ns input delay, 3.8 ns output delay on
+                                                                      ``s_axis_tready``
+output stream      ``m_axis_*``                    east               4.2 ns output delay, 4.2 ns input delay on
+                                                                      ``m_axis_tready``
+AXI4-Lite          ``s_axil_*``, ``irq``           north              7.5 ns in and out
+clocks, resets     ``clk``, ``axil_clk``,          south, west end    resets asynchronous
+                   ``rst_n``, ``axil_rst_n``
+scan and test      ``scan_en``, ``test_mode``,     south              16 ns in and out of the 40 ns scan period
+                   ``scan_in``, ``scan_out``
+=================  ==============================  =================  ==============================================
+
+Every input is assumed to be driven by ``sg13g2_buf_4`` and every output to
+be loaded with 20 fF. Signals route on Metal1 to Metal5 inside the block.
+
+3 Clocks
+========
+
+Both clocks come from the chip's clock generator at the southwest corner,
+next to the block's clock pins. ``axil_clk`` is ``clk`` divided by two, and
+its rising edges must coincide with every other rising edge of ``clk`` at
+the block's pins. The chip therefore delivers both with matched insertion
+delay. The block times the two domains as synchronous clocks with no
+synchronizer between them, so any offset between the two arrivals at the
+pins falls directly on the paths between the domains and must be covered by
+chip-level timing.
+
+The clocks are given in the following table.
+
+============  ====================  =====================  ==========================================
+Clock         Functional            Scan shift             Loads in the block
+============  ====================  =====================  ==========================================
+``clk``       8.333 ns (120 MHz)    40 ns (25 MHz)         engine, ten SRAM macros, stream ports
+``axil_clk``  16.666 ns (60 MHz)    40 ns (25 MHz)         register file, AXI4-Lite port, ``irq``
+============  ====================  =====================  ==========================================
+
+Inside the block both trees start at the southwest corner. Insertion delay
+is at most 3.0 ns and skew at most 0.6 ns across both trees, macro clock
+pins included.
+
+4 Power
+=======
+
+The block's supply pins are its TopMetal1 straps of both rails. Below them
+the grid uses Metal5 straps over the rows and macros and Metal1 rails. The
+block draws nothing on TopMetal2, which belongs to the chip. The chip feeds
+the block at the crossings of its own TopMetal2 straps with the block's
+TopMetal1 straps.
+
+The feed-point rules are given in the following table. Strap widths and
+pitches follow from the block's power grid and are read from its LEF view.
+
+=============================  ================================================================
+Rule                           Value
+=============================  ================================================================
+block supply pins              TopMetal1 straps of both rails, as drawn in the LEF view
+chip straps over the block     TopMetal2, of both rails, crossing every TopMetal1 strap of
+                               the block
+feed point                     TopVia2 at each crossing of a chip strap and a block strap of
+                               the same rail
+block static drop              at most 3% per rail, 36 mV of 1.2 V at the typical corner,
+                               from the feed points to the cells
+chip static drop               adds to the block's drop, and the sum is held to the chip's
+                               supply budget
+=============================  ================================================================
+
+The block's grid is sized for feeds at every crossing, so no TopMetal1
+strap may be left uncrossed.
+
+5 Streams
+=========
+
+Each input packet carries one tile, starting with a header word (0xFF in
+``tdata[7:0]``, 0xD0 plus the plane in ``tdata[15:8]``). Each output packet
+carries one tile in the same order, with the output width and height in
+blocks in ``tdata[23:16]`` and ``tdata[31:24]`` of its header. A tile dropped
+on a decode error gives no output packet and sets ``ERROR.DECODE``. Both
+streams follow AXI4-Stream backpressure. At scale 1 with ``m_axis_tready``
+high, one output block leaves every 64 ``clk`` cycles for input blocks of up
+to 32 coded symbols.
+
+A packet cut by a clk-domain reset ends without ``tlast``. The receiver must
+take every word whose first byte is 0xFF and whose second byte is 0xD0 to
+0xD3 as the start of a new packet, and discard the packet that it was
+receiving when such a word arrives before ``tlast``. Byte stuffing keeps
+such a word out of entropy-coded data. On the input side, the block discards
+words up to the next header after a reset, so the source may resume at any
+packet boundary. Every tile in flight at the reset is lost and must be sent
+again.
+
+6 Resets
+========
+
+``rst_n`` and ``axil_rst_n`` are active low, asserted asynchronously and
+released through two-stage synchronizers inside the block. Each must stay
+asserted for at least 4 ``clk`` cycles (2 ``axil_clk`` cycles) with both
+clocks running, and both are asserted at power-up. After a release every
+port accepts transfers again within 4 ``clk`` cycles.
+
+The effect of each reset alone is given in the following table.
+
+==============  ==========================================  ==========================================
+Reset           Clears                                      While asserted
+==============  ==========================================  ==========================================
+``rst_n``       the engine from stream input to output      ``s_axis_tready`` and ``m_axis_tvalid``
+                band, with every tile in flight and its     low, ``STATUS.CORE_RESET`` reads 1, and
+                snapshot                                    every access that needs a grant is
+                                                            answered SLVERR
+``axil_rst_n``  settings, ``ERROR``, ``IRQ_MASK`` and the   AXI4-Lite ready and valid outputs low,
+                AXI4-Lite handshakes                        ``irq`` low, headers wait at the input,
+                                                            and a tile already accepted completes
+==============  ==========================================  ==========================================
+
+Neither reset clears the tables or the limit registers. After ``axil_rst_n``
+the settings read 0 (scale 1, rotation 0, quantization set 0 for every
+plane) and must be written again.
+
+7 Tables and Settings
+=====================
+
+Tables, limit registers and settings are written only while the engine is
+idle (``STATUS.BUSY`` at 0). Any other access that needs a grant completes
+with SLVERR, changes nothing and sets ``ERROR.REFUSED``. Table reads follow
+the same rule. A header that meets a grant at one ``clk`` edge wins, so the
+input stream is held off while loading. Every write uses a ``WSTRB`` of
+4'b1111. The SRAM tables hold unknown contents at power-up.
+
+The host loads the block in the following order:
+
+1. Release both resets and wait until ``STATUS.CORE_RESET`` reads 0.
+2. With the input stream held off, write the limit registers, DT0, DT1, EC
+   and QT, in any order.
+3. Write ``PLANE0`` to ``PLANE3`` and ``SCALE_ROT``.
+4. Check that every response was OKAY, then start the input stream.
+
+To change settings between tiles, the source stops at a packet boundary,
+and the host waits until ``STATUS.BUSY`` reads 0 before writing. A tile is
+in flight until the last word of its output packet is taken, so the output
+stream must keep draining. Each tile uses the settings that were in place
+when its header was accepted.
+
+8 Interrupt
+===========
+
+``irq`` is an active-high level on ``axil_clk``, high while any bit of
+``ERROR`` is 1 together with its bit in ``IRQ_MASK``. Writing 1 to an
+``ERROR`` bit clears it. ``IRQ_MASK`` is 0 after ``axil_rst_n``. The error
+bits are given in the following table.
+
+=====  ==============  ==============================================================
+Bit    Name            Set when
+=====  ==============  ==============================================================
+0      ``DECODE``      a tile is dropped on a decode error, with no output packet
+1      ``REFUSED``     an access that needs a grant is answered SLVERR
+2      ``ENCODE``      a symbol has no code in EC, so its packet is framed but corrupt
+8      ``SATURATE``    a resizer pass output is clipped (revision B1 only)
+=====  ==============  ==============================================================
+
+9 Scan
+======
+
+All flip-flops are scan flip-flops in eight chains, with ``scan_in[n]`` and
+``scan_out[n]`` at the ends of chain ``n``. Chain 0 holds the ``axil_clk``
+domain, and chains 1 to 7 hold the ``clk`` domain. The chain contents and
+lengths are those of the hand-off netlist. The mode pins are given in the
+following table.
+
+=============  ====================  ==========================================
+Signal         Functional            Scan shift
+=============  ====================  ==========================================
+``clk``        120 MHz               25 MHz scan clock
+``axil_clk``   60 MHz                the same 25 MHz scan clock
+``scan_en``    0                     1
+``test_mode``  0                     1
+=============  ====================  ==========================================
+
+``test_mode`` bypasses the reset synchronizers, so in test both reset ports
+act directly on the flops and must be driven from the tester.
+
+10 Revision B1
+==============
+
+Revision B1 changes metal and vias only. It keeps the ports, pins, supply
+straps and register addresses of B0. The differences are given in the
+following table.
+
+===============================  ================================  ============================================
+Item                             B0                                B1
+===============================  ================================  ============================================
+requantization                   truncation toward zero            rounding to nearest, ties away from zero
+``ERROR[8]`` (``SATURATE``)      reserved, reads 0                 sticky flag, set when a resizer pass output
+                                                                   is clipped, cleared by ``axil_rst_n``
+``IRQ_MASK[8]``                  reserved, reads 0                 enable of ``SATURATE``
+===============================  ================================  ============================================
+
+Output data of B1 differs from B0 wherever a requantized value rounds up,
+so a chip-level reference must follow the revision. ``ID`` is the same in
+both. Software tells them apart by writing 1 to ``IRQ_MASK[8]`` and reading
+it back, which gives 0 in B0.
+
+11 Hand-off Views
+=================
+
+The Makefile builds every view from a clean checkout into ``build/``, and
+none is kept in the repository. The views are given in the following table,
+for each of B0 and B1.
+
+=========  ==================================================================
+View       Contents
+=========  ==================================================================
+GDS        the signed-off layout, with the base-layer XOR of B1 against B0
+LEF        outline, pins, TopMetal1 supply straps and routing obstructions
+Liberty    port timing of the block at the sign-off corners
+netlist    gate-level Verilog with scan chains and spare cells
+SPEF       parasitics extracted from the routed block
+SDC        constraints of the functional and scan shift modes
+=========  ==================================================================

@@ -1,0 +1,551 @@
+.. ============================================================================
+.. spec.rst        Cloudberry-SRE specification
+.. ============================================================================
+
+==============================
+Cloudberry-SRE Specification
+==============================
+
+1 Design
+========
+
+Cloudberry-SRE is the transform-domain scale-and-rotate engine of the color
+press front-end ASIC. It receives baseline JPEG-style tiles on a 32-bit
+AXI4-Stream input, decodes and dequantizes them, scales each axis by 1/2, 1
+or 2 and rotates by 0, 90, 180 or 270 degrees in the DCT domain, requantizes,
+and returns re-encoded tiles on a 32-bit AXI4-Stream output. Tables and
+settings load through AXI4-Lite, and one interrupt output flags errors. The
+block is implemented flat in IHP SG13G2 at 120 MHz with ten single-port SRAM
+macros. Revision B0 is closed with spare cells, and revision B1 changes metal
+and vias only.
+
+The units, from west to east, are listed in the following table.
+
+=================  ==========================================================
+Unit               Function
+=================  ==========================================================
+stream input       port register, skid buffer, header parse, unstuffing,
+                   prefetch of the next tile's header and first bits
+Huffman decoder    9-bit first-level lookup, long codes by canonical compare,
+                   DC prediction per tile, one symbol every two cycles
+dequantizer        coefficient times step, saturation to 12 bits signed
+tile buffer        two banks of 64 blocks, swapped at tile boundaries, with
+                   the drain-side read sequencer
+resizer            ``LANES`` multiply-accumulate lanes, fixed conversion
+                   matrices
+rotator            block store, transpose, sign flip, zigzag emission
+requantizer        reciprocal multiply, rounding point, clamp
+Huffman encoder    DC prediction per tile, run length, code lookup
+packer             bit packing, byte stuffing, padding, packet framing
+output band        ping-pong of two 2 KB halves, port register
+register file      AXI4-Lite, settings, table windows, errors, interrupt
+=================  ==========================================================
+
+Ports and registers are given in the Cloudberry-SRE Interface, which also
+states the outcome of every access that can meet another request on one
+address or resource.
+
+2 Tiles and Streams
+===================
+
+2.1 Tile
+--------
+
+A tile holds 8 x 8 blocks of one color plane, and each block holds 8 x 8 DCT
+coefficients. Blocks are numbered in raster order within the tile (block
+``b`` lies in block row ``b / 8`` and block column ``b % 8``). Coefficient
+``X[v][u]`` has vertical frequency ``v`` and horizontal frequency ``u``.
+Coefficients are coded in the usual JPEG zigzag order, in which zigzag index 0
+is ``X[0][0]``, index 1 is ``X[0][1]`` and index 2 is ``X[1][0]``.
+
+2.2 Byte order
+--------------
+
+A stream word carries four bytes, the first in ``tdata[7:0]`` and the last in
+``tdata[31:24]``. Entropy-coded bits are packed into bytes most significant
+bit first. Wherever a byte 0xFF occurs in entropy-coded data, a byte 0x00
+follows it (byte stuffing), so a 0xFF followed by a non-zero byte is always a
+marker.
+
+2.3 Input packet
+----------------
+
+Each input packet carries one tile. Its first word is the header, and its
+entropy-coded data starts in the next word. ``tlast`` marks the last word,
+whose ``tkeep`` gives the valid bytes (4'b0001, 4'b0011, 4'b0111 or 4'b1111).
+``tkeep`` is 4'b1111 on every other word.
+
+The header word is given in the following table.
+
+=============  =========  ==================================================
+Bits           Value      Meaning
+=============  =========  ==================================================
+``[7:0]``      0xFF       marker prefix
+``[15:8]``     0xD0 + p   marker, with plane ``p`` (0 to 3)
+``[31:16]``    any        ignored on input
+=============  =========  ==================================================
+
+A word is a header exactly when its first byte is 0xFF and its second byte
+is 0xD0 to 0xD3. The entropy-coded data holds the 64 blocks in order. Bits
+after the last block, up to ``tlast``, are padding and are ignored.
+
+2.4 Output packet
+-----------------
+
+Each output packet carries one tile. The header word has 0xFF in
+``[7:0]``, 0xD0 + p in ``[15:8]``, the output tile width in blocks in
+``[23:16]`` and its height in blocks in ``[31:24]``. The entropy-coded data
+follows, four bytes a word, and is padded with 1 bits to a byte boundary
+after the last block, the padding byte being stuffed like any other. The
+last word carries ``tlast`` and a ``tkeep`` of its valid bytes, filled from
+lane 0 upwards. Every other word has ``tkeep`` of 4'b1111.
+
+A packet cut by a clk-domain reset ends without ``tlast``. The receiver
+finds the next packet by its header word and discards the cut one.
+
+3 Huffman Decoding
+==================
+
+3.1 Symbols
+-----------
+
+Each block starts with a DC symbol, coded with the DC table, followed by AC
+symbols coded with the AC table, as in baseline JPEG. The DC symbol is a
+size ``s`` from 0 to 11, followed by ``s`` extra bits that give the DC
+difference (JPEG EXTEND: a leading 0 bit means a negative value). An AC
+symbol is ``RS = 16 R + S``: ``R`` zeros are skipped and a coefficient of
+``S`` extra bits (1 to 10) follows. 0x00 ends the block (EOB), and 0xF0
+skips 16 zeros (ZRL). A block also ends after its coefficient at zigzag
+index 63.
+
+The DC predictor is a 16-bit two's complement value that wraps. It is
+cleared at the start of every tile, and each DC difference is added to it.
+
+3.2 Decode tables
+-----------------
+
+Two SRAM macros hold the decode tables. DT0 holds the AC first-level table,
+indexed by the next 9 bits of the stream. DT1 holds the DC first-level table
+at addresses 0 to 255, indexed by the next 8 bits, and the long-code symbol
+list at addresses 256 to 511. A first-level entry is given in the following
+table.
+
+=============  ============================================================
+Bits           Meaning
+=============  ============================================================
+``[15:12]``    code length ``L`` (1 to 9 for DT0, 1 to 8 for DT1)
+``[11:8]``     reserved, written as 0
+``[7:0]``      symbol
+=============  ============================================================
+
+Every entry whose index starts with a short code holds that code, so a code
+of length ``L`` fills ``2^(9-L)`` (AC) or ``2^(8-L)`` (DC) entries. A long
+code is longer than the first-level index. It is resolved by a canonical
+compare of the next 16 stream bits ``W`` (as an unsigned number) with the
+limit registers of the table (Interface, section 4). For each length ``L``,
+``LIMIT_L`` is the largest 16-bit value whose code is ``L`` bits long or
+shorter, that is the last code of length up to ``L``, shifted left by
+``16 - L``, with 1 bits filled in below it.
+
+The decoder takes the first-level entry when ``W <= LIMIT_9`` (AC) or
+``W <= LIMIT_8`` (DC). Otherwise the code length is the smallest ``L`` for
+which ``W <= LIMIT_L``, and the symbol is DT1 entry
+``256 + ((W >> (16 - L)) + OFFSET_L) mod 256``, bits ``[7:0]``. The host
+chooses each ``OFFSET_L`` so that the long codes of both tables map to
+distinct entries. A value of ``W`` above ``LIMIT_16`` is not a code.
+
+3.3 Decode errors
+-----------------
+
+The following are decode errors:
+
+* a header with no tile data, or a first word of a packet that is not a header
+* a first-level entry with ``L`` of 0 that is selected, or ``W`` above ``LIMIT_16``
+* a DC size above 11, an AC size above 10, or an AC symbol with ``S`` of 0
+  other than EOB and ZRL
+* a run that passes zigzag index 63
+* a symbol that needs bits beyond the end of the packet
+* a marker (0xFF followed by a non-zero byte) inside entropy-coded data
+
+On a decode error the tile is dropped, no output packet is made for it,
+``ERROR.DECODE`` is set, and the input discards words up to the next header.
+A header word that raised the error counts as that next header. Words
+discarded while the input looks for a header set no error. After the 64th
+block of a tile the input discards the rest of the packet up to and
+including ``tlast``, whatever it holds, and this is not an error.
+
+4 Quantization
+==============
+
+4.1 Table layout
+----------------
+
+The QT macro holds four quantization sets of 64 words. Set ``q`` starts at
+word ``64 q``. Words 0 to 31 hold steps and words 32 to 63 hold their
+reciprocals. Word ``i`` holds the step of zigzag index ``2i`` in ``[15:0]``
+and that of ``2i + 1`` in ``[31:16]``, and word ``32 + i`` holds their
+reciprocals in the same halves. A step is 1 to 255 in bits ``[7:0]`` of its
+half, and bits ``[15:8]`` are ignored.
+
+For a step ``s``, ``k = 12 + ceil(log2 s)`` and ``R = ceil(2^k / s)``. The
+reciprocal half holds ``R - 4096`` in ``[11:0]`` and ``k - 12`` in
+``[15:12]``. With ``|c|`` up to 2048 and every step from 1 to 255,
+``(|c| R) >> k`` equals ``|c| / s`` truncated, and ``(|c| R + 2^(k-1)) >> k``
+equals ``|c| / s`` rounded to nearest with ties away from zero. Both
+statements were checked by exhaustive arithmetic over that range.
+
+4.2 Dequantization
+------------------
+
+Each plane has an input set ``QIN`` and an output set ``QOUT``. A decoded
+coefficient (for DC, the predictor) is multiplied by the step of its zigzag
+index in set ``QIN`` and saturated to the range -2048 to 2047. A step of 0
+gives 0.
+
+4.3 Requantization
+------------------
+
+Each coefficient ``c`` leaving the rotator is requantized with the step of
+its output zigzag index in set ``QOUT``:
+
+``q = sign(c) ((|c| R + b 2^(k-1)) >> k)``
+
+where ``b`` is the rounding bit. Revision B0 has ``b = 0`` (truncation
+toward zero), and revision B1 has ``b = 1`` (rounding to nearest, ties away
+from zero). ``q`` is then clamped to -1024 to 1023 for DC and -1023 to 1023
+for AC, so that every DC difference fits size 11 and every AC value fits size
+10. The requantizer reads only the reciprocals, so an output set must hold
+steps of 1 to 255, and a reciprocal half of zero stands for step 1.
+
+5 Resizing
+==========
+
+5.1 Conversion matrices
+-----------------------
+
+Resizing works on lines of 8 coefficients, a row (fixed ``v``) for the
+horizontal axis and a column (fixed ``u``) for the vertical axis. With
+``C8`` and ``C16`` the orthonormal DCT-II matrices of 8 and 16 points, the
+real matrices are:
+
+* doubling, first half: ``A = C8 (C16^T)[0:8, 0:8] sqrt(2)``
+* doubling, second half: ``B[k][j] = (-1)^(k+j) A[k][j]``
+* halving, first input: ``D1 = C16[0:8, 0:8] C8^T / sqrt(2)``
+* halving, second input: ``D2 = C16[0:8, 8:16] C8^T / sqrt(2)``
+
+Doubling replaces a line by the first and second halves of its 16-point
+interpolation. Halving replaces two neighbouring lines (first, then second in
+the direction of the axis) by the 8 lowest coefficients of their 16-point
+transform. Each matrix is used as integers ``M = round(4096 m)``, rounded
+half away from zero. The entries of ``A`` at ``(i, 2i)`` are exactly 4096,
+the entries of ``D1`` and ``D2`` at ``(2i, i)`` are exactly 2048 or -2048,
+and the other entries of their rows or columns are exactly 0, so these terms
+need no multiplier.
+
+A line operation computes, for each output index ``k``,
+
+``y[k] = sat12((sum over j of M[k][j] x[j] + 2048) >> 12)``
+
+where ``>>`` is an arithmetic shift and ``sat12`` saturates to -2048 to 2047.
+Halving sums over both inputs. An axis at scale 1 is left alone.
+
+5.2 Tile geometry
+-----------------
+
+The resized tile is ``8 sh`` blocks wide and ``8 sv`` blocks high, where
+``sh`` and ``sv`` are the horizontal and vertical scales. Resized block
+``(R, C)`` is taken from the input as follows, shown for the horizontal axis
+(the vertical axis is alike, with rows):
+
+* ``sh = 1``: input block column ``C``
+* ``sh = 2``: input block column ``C / 2``, first half for even ``C``,
+  second half for odd ``C``
+* ``sh = 1/2``: input block columns ``2C`` (first input) and ``2C + 1``
+  (second input)
+
+5.3 Pass order
+--------------
+
+A resized block is made in two passes, each along one axis over all 8 lines
+of a block. The first pass runs along the halved axis, or, where both or
+neither axis is halved, along the axis that is vertical in the output tile
+(the input vertical axis at rotation 0 and 180 degrees, the input horizontal
+axis at 90 and 270 degrees). The second pass runs along the other axis. Its
+input is the first pass's result, already rounded and saturated. The order
+is part of the result, since each pass rounds and saturates.
+
+Where the second pass doubles an axis that is horizontal in the output, one
+pass makes both halves, which are neighbours in output order, and every
+product serves both.
+
+5.4 Product count
+-----------------
+
+A pass that doubles or halves takes 32 products a line, so 256 for a block.
+The following table gives the products for each output block and the lane
+cycles with ``LANES = 4``. Where an axis is halved, the rate is counted per
+input block, and the output block holds 2 or 4 input blocks.
+
+=========  ==========  ===============  ==========  =========================
+sh         sv          rotation         products    cycles per counted block
+=========  ==========  ===============  ==========  =========================
+1          1           any              0           64
+2          1           0, 180           128         64
+2          1           90, 270          256         64
+1          2           0, 180           256         64
+1          2           90, 270          128         64
+2          2           any              256         64
+1/2        1           any              256         64 (per input block)
+1          1/2         any              256         64 (per input block)
+1/2        1/2         any              768         48, held to 64 by the
+                                                    decoder (per input block)
+2          1/2         0, 180           256         64
+2          1/2         90, 270          512         128
+1/2        2           0, 180           512         128
+1/2        2           90, 270          256         64
+=========  ==========  ===============  ==========  =========================
+
+A pass takes ``8 ceil(32 / LANES)`` cycles. The two mixed cases that need
+512 products a block miss the rate of ``max(64, 256 / LANES)`` cycles: their
+second block of a pair is 4 blocks later in output order, and no store holds
+it. This is a known limitation of revision B0.
+
+The resizer flags a saturation whenever a pass output is clipped by
+``sat12``. The flag is the net ``resize_saturated``, held high for at least two
+``clk`` cycles after each clipped output so that an ``axil_clk`` flip-flop
+sees it. Revision B0 reads it nowhere, and revision B1 taps it for its
+sticky flag.
+
+6 Rotation
+==========
+
+Rotation is clockwise and is applied after resizing. The output tile of a
+resized tile ``Wr`` blocks wide and ``Hr`` blocks high is ``Wr x Hr`` at 0
+and 180 degrees and ``Hr x Wr`` at 90 and 270 degrees. The following table
+gives the source of output block ``(r, c)`` and of its coefficients.
+
+=========  ==============================  ============================
+Rotation   Resized block                   Coefficient ``Y[v][u]``
+=========  ==============================  ============================
+0          ``(r, c)``                      ``X[v][u]``
+90         ``(Hr - 1 - c, r)``             ``(-1)^u X[u][v]``
+180        ``(Hr - 1 - r, Wr - 1 - c)``    ``(-1)^(u+v) X[v][u]``
+270        ``(c, Wr - 1 - r)``             ``(-1)^v X[u][v]``
+=========  ==============================  ============================
+
+Output blocks leave in raster order of the output tile, and their
+coefficients in zigzag order.
+
+7 Huffman Encoding
+==================
+
+The encoder codes each output block as baseline JPEG. The DC difference is
+taken against a predictor that is cleared at the start of every tile. AC
+zeros are counted, 16 zeros before a non-zero coefficient give a ZRL, and
+trailing zeros give one EOB. No ZRL comes before an EOB. The extra bits of a
+value ``x`` of size ``s`` are ``x`` for positive ``x`` and ``x - 1`` (its
+low ``s`` bits) for negative ``x``.
+
+The EC macro holds the codes. Entry ``e`` (64 bits) is given in the
+following table.
+
+=============  ============================================================
+Bits           Meaning
+=============  ============================================================
+``[15:0]``     code of AC symbol ``e``, right-aligned
+``[20:16]``    its length, 1 to 16, or 0 for no code
+``[47:32]``    code of DC size ``e`` (``e`` up to 11), right-aligned
+``[52:48]``    its length, 1 to 16, or 0 for no code
+=============  ============================================================
+
+A symbol whose length is 0 is emitted as no bits and sets
+``ERROR.ENCODE``. The output is still framed.
+
+8 Throughput
+============
+
+With ``m_axis_tready`` high, at scale 1 on both axes and any rotation, the
+engine returns one output block every 64 cycles for input blocks of up to 32
+coded symbols, with no gap at tile boundaries. The decoder retires one
+symbol every two cycles. Its bit buffer holds at least 43 bits, so a 27-bit
+symbol followed by a 16-bit code never waits for a refill. The stream input
+prefetches the next header and first bits, so the decoder moves to the next
+tile without an idle cycle. The
+back end emits one coefficient a cycle and the encoder one symbol a cycle.
+The encoder takes two zeros in one cycle where it has to catch up after a
+ZRL, so ZRLs cost no cycle.
+
+When resizing, an output block takes ``max(64, 8 ceil(32 / LANES))``
+cycles, counted as in section 5.4.
+
+The packer takes at most one symbol (up to 27 bits) and writes at most one
+word a cycle. It holds a symbol back only while more than 8 stuffed bytes
+wait for the output band. A block can stall only when its stuffed stream
+exceeds four bytes a cycle, which needs more than one stuffed byte in a word
+on average, since 27 coded bits are at most 3.4 bytes.
+
+The bench measures ``cycles_per_block`` as the clk cycles from the header of
+the second output packet to the header of the last, over the blocks of the
+packets in between, in a run of at least three tiles of every plane at scale
+1 with rotation 90, every block holding exactly 32 coded symbols. It measures
+``resize_cycles_per_block`` alike at scale 2 on both axes.
+
+9 Settings, Snapshot and Access Rules
+=====================================
+
+Each plane has its own quantization sets (``PLANEp``), and the scales and
+rotation (``SCALE_ROT``) are common. When the clk domain accepts a header it
+takes a snapshot of the plane named in the header, that plane's sets, the
+scales and the rotation. The tile keeps its snapshot to the end of its output
+packet.
+
+A tile is in flight from the acceptance of its header to the last word of
+its output packet, or to its drop on a decode error. The engine is idle when
+no tile is in flight. Writes of ``SCALE_ROT`` and ``PLANEp``, and every read
+or write of a table (limit registers, DT0, DT1, EC and QT), need a grant from
+the clk domain. The clk domain decides a grant at a clk edge. It grants only
+when the engine is idle, the clk domain is out of reset and no header is
+accepted at the same edge. A header waits while a granted access is pending,
+which lasts 3 clk cycles from the grant. An access that is not granted
+completes with SLVERR, changes nothing and sets ``ERROR.REFUSED``. A granted
+write is answered after it is performed, and a granted read with its data.
+
+10 Clocks and Resets
+====================
+
+10.1 Clocks
+-----------
+
+``clk`` runs at 120 MHz (8.333 ns). ``axil_clk`` is ``clk`` divided by two,
+and its rising edges coincide with every other rising edge of ``clk`` at the
+block's pins. The two are timed together as synchronous clocks, and no
+synchronizer sits between them. Every event from ``axil_clk`` to ``clk`` is a
+toggle. Every event from ``clk`` to ``axil_clk`` is a toggle or a level held
+for at least two ``clk`` cycles.
+
+10.2 Resets
+-----------
+
+``rst_n`` and ``axil_rst_n`` are active low and asynchronous. Each is
+asserted at once and released through a two-stage synchronizer in each
+domain. The ends of every crossing are cleared while either reset is
+asserted in their domain, so a reset of one domain alone neither loses nor
+invents an event. ``test_mode`` bypasses the synchronizers.
+
+Each reset must stay asserted for at least 4 ``clk`` cycles (2 ``axil_clk``
+cycles). A port accepts no transfer while the logic behind it is in reset,
+and accepts one again within 4 ``clk`` cycles of the release. The effect of
+each reset alone is given in the following table.
+
+==============  ============================================================
+Reset           Clears alone
+==============  ============================================================
+``rst_n``       the stream input, decoder, tile buffer state, resizer,
+                rotator, requantizer, encoder, packer, output band and the
+                snapshots, so every tile in flight is lost. An output packet
+                that is cut ends without ``tlast``, and the input discards
+                words up to the next header. A granted access in flight
+                completes with SLVERR, and an access that needs a grant is
+                refused while the reset lasts. Register values and table
+                contents are kept.
+``axil_rst_n``  the register file (settings, ``ERROR``, ``IRQ_MASK``) and
+                the AXI4-Lite handshakes. ``irq`` is low. Headers wait at
+                the input until the register file is out of reset, and a
+                tile already accepted completes with its snapshot. An error
+                raised during the reset is not recorded.
+==============  ============================================================
+
+Table contents, the limit registers included, are never cleared by a reset.
+
+11 Floorplan and Clocking
+=========================
+
+11.1 Core
+---------
+
+The core is rectangular, 1.6 times as wide as it is high. Its starting
+utilization is the standard-cell area of the scan-replaced netlist with the
+spare groups, plus the macro area of 0.993 mm2, over the core area, and it is
+53%. The first synthesis gives the cell area and with it the core size, which
+is recorded with the run.
+
+11.2 Macros
+-----------
+
+Every macro is a single-port IHP SRAM with its output captured in a flop at
+its pins. ``A_DLY`` is tied to 1 and the BIST inputs are tied inactive. The
+macros and their places are given in the following table (R0 pins face south,
+MX pins face north).
+
+======================  ================================  =================  ===========
+Instance                Macro                             Place              Orientation
+======================  ================================  =================  ===========
+TB0a, TB0b              RM_IHPSG13_1P_512x64_c2_bm_bist   north row, east    R0
+TB1a, TB1b              RM_IHPSG13_1P_512x64_c2_bm_bist   inner row, east    MX
+DT0                     RM_IHPSG13_1P_512x16_c2_bm_bist   inner row, west    R0
+DT1, QT, EC             512x16, 256x32, 256x64            south row, west    MX
+OB0                     RM_IHPSG13_1P_512x32_c2_bm_bist   south row, east    MX
+OB1                     RM_IHPSG13_1P_512x32_c2_bm_bist   above OB0          R0
+======================  ================================  =================  ===========
+
+The channel of about 350 um between the two tile-buffer banks holds their
+buses, the capture registers, the read sequencer, the resizer lanes and the
+rotator. The decoder and dequantizer sit between DT0 and DT1, near the west
+pins. The requantizer, encoder and packer sit over QT and EC, and the output
+stage sits in the 160 um channel between OB0 and OB1, near the east pins. The
+register file sits in the northwest corner. A passage at least 150 um wide
+between DT0 and TB1a carries both clock trunks. Halos are 20 um.
+
+11.3 Pins
+---------
+
+The input stream is on the west edge, the output stream on the east edge,
+AXI4-Lite and ``irq`` on the north edge, and clocks, resets, scan and test on
+the south edge, clocks and resets at its west end. Signals route on Metal1 to
+Metal5. The power grid uses Metal1 rails, Metal5 straps over rows and macros
+and TopMetal1 straps, which are the block's supply pins. Nothing is drawn on
+TopMetal2.
+
+11.4 Clock trees
+----------------
+
+Both clocks enter at the southwest corner. The ``clk`` trunk runs east along
+the south band and north through the passage into the channel, with at most
+two regional levels and the clock gate below it. The ``axil_clk`` tree runs
+north to the register file and is padded to the same insertion delay.
+Insertion delay is at most 3.0 ns and skew at most 0.6 ns, macro clock pins
+included and across both trees.
+
+12 Test
+=======
+
+All flip-flops are scan flip-flops in eight chains. Chains 1 to 7 hold the
+``clk`` domain, balanced within 10%, and chain 0 holds the ``axil_clk``
+domain and is no longer than the others. No chain ends on a synchronizer's
+first stage. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the
+test enable on ``scan_en``. In scan shift both clock ports carry the 25 MHz
+scan clock and ``scan_en`` and ``test_mode`` are 1. In functional mode both
+are 0. The scan ports stand in the RTL, with ``scan_out`` driven low, and the
+flow stitches the chains.
+
+13 Revision B1
+==============
+
+Revision B1 changes metal and vias only, using spare cells and tie
+connections. It rounds requantized values to nearest with ties away from
+zero, by moving the rounding bit ``b`` of section 4.3 from a kept tie-low
+cell to a tie-high cell. It also adds a sticky saturation flag
+(``ERROR.SATURATE``) and its mask bit (``IRQ_MASK.SATURATE``), built from
+spare cells on ``axil_clk`` beside the register file and cleared by
+``axil_rst_n``. Revision B0 reserves both bits, which read 0.
+
+One spare group is placed in every 100 x 100 um tile that holds standard
+cells. A group holds two NAND2, two NOR2, two inverters, one mux2 and one
+scan flip-flop, with tied inputs, the flip-flop on the local clock and in a
+chain.
+
+14 Known Limitations
+====================
+
+* The mixed scales 2 x 1/2 at rotation 90 and 270 and 1/2 x 2 at rotation 0
+  and 180 take 128 cycles a block with ``LANES = 4`` (section 5.4).
