@@ -333,8 +333,8 @@ Rotation   Resized block                   Coefficient ``Y[v][u]``
 270        ``(c, Wr - 1 - r)``             ``(-1)^v X[u][v]``
 =========  ==============================  ============================
 
-Output blocks leave in raster order of the output tile, and their
-coefficients in zigzag order.
+A sign flip of -2048 gives 2047. Output blocks leave in raster order of the
+output tile, and their coefficients in zigzag order.
 
 7 Huffman Encoding
 ==================
