@@ -98,7 +98,9 @@ Each output packet carries one tile. The header word has 0xFF in
 follows, four bytes a word, and is padded with 1 bits to a byte boundary
 after the last block, the padding byte being stuffed like any other. The
 last word carries ``tlast`` and a ``tkeep`` of its valid bytes, filled from
-lane 0 upwards. Every other word has ``tkeep`` of 4'b1111.
+lane 0 upwards, and the bytes outside ``tkeep`` carry no data. Every other
+word has ``tkeep`` of 4'b1111. A packet none of whose symbols has a code ends
+with a word of ``tkeep`` 4'b0000 and ``tlast``.
 
 A packet cut by a clk-domain reset ends without ``tlast``. The receiver
 finds the next packet by its header word and discards the cut one.
@@ -434,7 +436,8 @@ invents an event. ``test_mode`` bypasses the synchronizers.
 
 Each reset must stay asserted for at least 4 ``clk`` cycles (2 ``axil_clk``
 cycles). A port accepts no transfer while the logic behind it is in reset,
-and accepts one again within 4 ``clk`` cycles of the release. The effect of
+and accepts one again within 8 ``clk`` cycles of the release, the two
+synchronizer stages of its slower domain. The effect of
 each reset alone is given in the following table.
 
 ==============  ============================================================
