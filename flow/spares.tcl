@@ -1,0 +1,113 @@
+# ==============================================================================
+# spares.tcl        Spare cell groups for metal-only changes
+# ==============================================================================
+
+source flow/settings.tcl
+set_thread_count $threads
+set out $build/spares
+file mkdir $out
+
+read_db $build/global_place/$design.odb
+
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set units  [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set tile   [expr {round($spare_tile * $units)}]
+set flop_masters [dict values $scan_twin]
+
+# ------------------------------------------------------------------------------
+# Tiles that hold standard cells
+# ------------------------------------------------------------------------------
+
+set tiles {}
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set key [list [expr {($x - [$core xMin]) / $tile}] [expr {($y - [$core yMin]) / $tile}]]
+  if {[dict exists $tiles $key]} {
+    lassign [dict get $tiles $key] sum_x sum_y count
+  } else {
+    lassign {0 0 0} sum_x sum_y count
+  }
+  dict set tiles $key [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+  if {[$master getName] in $flop_masters} {
+    lappend flops [list $x $y [clock_root $inst]]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Groups
+# ------------------------------------------------------------------------------
+
+# A group sits at the centre of the cells of its tile. Its flop takes the
+# clock of the nearest register, which puts axil_clk beside the register file.
+set site_dbu [expr {round($site_width * $units)}]
+set row_dbu  [expr {round($row_height * $units)}]
+set groups 0
+set untouched {}
+set report [open $out/spares.rpt w]
+foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $tiles]]] {
+  lassign $key column row
+  lassign [dict get $tiles $key] sum_x sum_y count
+  set x [expr {[$core xMin] + (($sum_x / $count - [$core xMin]) / $site_dbu) * $site_dbu}]
+  set y [expr {[$core yMin] + (($sum_y / $count - [$core yMin]) / $row_dbu) * $row_dbu}]
+
+  set clock ""
+  set best 0
+  foreach flop $flops {
+    lassign $flop fx fy root
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$clock eq "" || $distance < $best} {
+      set clock $root
+      set best $distance
+    }
+  }
+
+  set prefix spare_${column}_$row
+  set low  [odb::dbNet_create $block ${prefix}_low]
+  set high [odb::dbNet_create $block ${prefix}_high]
+  foreach {kind master number} $spare_group {
+    for {set index 0} {$index < $number} {incr index} {
+      set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind$index]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
+          if {$pin eq "L_LO"} {
+            $iterm connect $low
+          } elseif {$pin eq "L_HI"} {
+            $iterm connect $high
+          }
+        } elseif {$pin eq "CLK"} {
+          $iterm connect [[$block findBTerm $clock] getNet]
+        } elseif {$pin eq "RESET_B"} {
+          $iterm connect $high
+        } elseif {$pin ni {SCD SCE}} {
+          $iterm connect $low
+        }
+      }
+      if {$kind ne "flop"} {
+        lappend untouched $inst
+      }
+    }
+  }
+  puts $report [format "%-16s %5d cells  %s" $prefix $count $clock]
+  incr groups
+}
+close $report
+puts "spare groups: $groups"
+
+# Supplies first, since global_connect skips dont_touch cells. The flops stay
+# free, because the tree builder stops at a dont_touch sink.
+global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
+
+write_db $out/$design.odb
