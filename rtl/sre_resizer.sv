@@ -601,10 +601,18 @@ module sre_resizer
     end
   end
 
-  // Even halving outputs are (2048 s + 2048) >> 12, which never clips
+  // Even halving outputs are (2048 s + 2048) >> 12. Only s = x1 - x2 = 4095
+  // clips, since 2047 - (-2048) rounds to 2048.
+  function automatic logic halve_clips(input logic signed [12:0] value);
+    return value == 13'sd4095;
+  endfunction
+
   function automatic logic [11:0] halve_direct(input logic signed [12:0] value);
     logic signed [13:0] sum;
     sum = 14'(value) + 14'sd1;
+    if (halve_clips(value)) begin
+      return 12'h7ff;
+    end
     return sum[12:1];
   endfunction
 
@@ -626,6 +634,7 @@ module sre_resizer
         OP_HALVE: begin
           if (!final_vertical && x % 2 == 0) begin
             write_data0[12*x +: 12] = halve_direct(signed'(side_final[13*(x/2) +: 13]));
+            clipped = clipped | halve_clips(signed'(side_final[13*(x/2) +: 13]));
           end else begin
             write_data0[12*x +: 12] = saturate(first_shifted[x]);
             clipped = clipped | clips(first_shifted[x]);
@@ -639,6 +648,7 @@ module sre_resizer
 
       if (final_op == OP_HALVE) begin
         write_data1[12*x +: 12] = halve_direct(signed'(side_final[13*x +: 13]));
+        clipped = clipped | (final_vertical && halve_clips(signed'(side_final[13*x +: 13])));
       end else begin
         write_data1[12*x +: 12] = saturate(second_shifted[x]);
         clipped = clipped | ((final_op == OP_PAIR) && clips(second_shifted[x]));
