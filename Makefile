@@ -15,7 +15,7 @@ SDC        := constraints/sre_func.sdc constraints/sre_shift.sdc
 export FLOW_BUILD RTL_FILES THREADS
 
 .SECONDARY:
-.PHONY: all synth floorplan macros pins pdn global_place spares scan place ci-flow check clean FORCE
+.PHONY: ci all synth floorplan macros pins pdn global_place spares scan place ci-flow check clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -74,6 +74,10 @@ place:        $(FLOW_BUILD)/detail_place/sre.odb
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
+
+# Landing checks named in the README
+ci:
+	scripts/run_ci.sh
 
 ci-flow: global_place
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(FLOW_BUILD)/global_place/sre.odb

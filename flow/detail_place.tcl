@@ -24,7 +24,9 @@ unset_case_analysis [get_ports test_mode]
 
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
 # ------------------------------------------------------------------------------
 # Legalize

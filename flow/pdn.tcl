@@ -54,4 +54,8 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 
 pdngen
 
+# Stop on a floating supply or an unconnected macro pin
+check_power_grid -net VDD -error_file $out/VDD.rpt
+check_power_grid -net VSS -error_file $out/VSS.rpt
+
 write_db $out/$design.odb

@@ -29,7 +29,10 @@ yosys hierarchy -check -top $design
 
 yosys synth -top $design -flatten -run :fine
 yosys opt -purge
-yosys synth -top $design -run fine:check
+# Parallel-prefix carries in place of ripple adders, and no generic ABC pass,
+# so that the one ABC run below maps for delay against the real library
+yosys techmap -map +/techmap.v -map +/choices/kogge-stone.v
+yosys synth -top $design -run fine:check -noabc
 
 # Registers keep their RTL names, which equivalence matches on
 yosys splitnets

@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# run_ci.sh        Landing checks, each counted as passed or failed
+# ==============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+threads=${THREADS:-6}
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed"
+  else
+    failed=$((failed + 1))
+    echo "=== $name: FAILED"
+  fi
+}
+
+# Function
+step model     python3 model/check_model.py
+step signoff   signoff run signoff/sre.toml --only lock,design,bench -j "$threads" --out build/signoff/ci
+
+# Flow through global placement, then the floorplan targets and the constraints
+step flow      make ci-flow THREADS="$threads"
+step early     signoff run signoff/sre.toml --early build/flow/global_place/sre.odb -j "$threads"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
