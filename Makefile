@@ -15,7 +15,7 @@ SDC        := constraints/sre_func.sdc constraints/sre_shift.sdc
 export FLOW_BUILD RTL_FILES THREADS
 
 .SECONDARY:
-.PHONY: ci all synth floorplan macros pins pdn global_place spares scan place ci-flow check clean FORCE
+.PHONY: image ci all synth floorplan macros pins pdn global_place spares scan place ci-flow check clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -74,6 +74,10 @@ place:        $(FLOW_BUILD)/detail_place/sre.odb
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
+
+# Picture of the placed block, committed as doc/images/sre_placed.png
+image: place
+	$(OPENROAD) -python -exit scripts/layout_image.py $(FLOW_BUILD)/detail_place/sre.odb doc/images/sre_placed.png
 
 # Landing checks named in the README
 ci:

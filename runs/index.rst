@@ -1,0 +1,27 @@
+.. ============================================================================
+.. index.rst        Table of flow runs
+.. ============================================================================
+
+==========
+Flow Runs
+==========
+
+Every run of the flow that decided something is listed in the following
+table. Timing is at the slow corner (1.08 V, 125 C) with ideal clocks and
+placement parasitics, 0.25 ns setup uncertainty and 5% derates, in the
+``func`` mode. Hold is with ideal clocks and means little before the clock
+tree. Overflow and DRC count only after global and detailed routing, which
+no run has reached yet. Area is the design area that OpenROAD reports,
+macros included.
+
+=====  =======  ==========================  ========  ==========  =========  ========  =====  =============  ===============================
+Run    Commit   Stage reached               WNS (ns)  TNS (ns)    Hold (ns)  Overflow  DRC    Area (um2)     Record
+=====  =======  ==========================  ========  ==========  =========  ========  =====  =============  ===============================
+p01    489ccc8  detailed placement,         -9.330    -11,909     -0.273     n/a       n/a    not recorded   placement_timing.rst
+                design repair only
+p02    489ccc8  p01 plus setup repair       -2.622    -3,895      n/a        n/a       n/a    2,092,881      placement_timing.rst
+p03    ef024c0  detailed placement with     -1.704    -687        -0.289     n/a       n/a    2,119,016      placement_timing.rst
+                prefix adders and repair
+=====  =======  ==========================  ========  ==========  =========  ========  =====  =============  ===============================
+
+The synthesis counts that set ``LANES`` are in first_synthesis.rst.
