@@ -24,7 +24,7 @@ step() {
 
 # Function
 step model     python3 model/check_model.py
-step signoff   signoff run signoff/sre.toml --only lock,design,bench -j "$threads" --out build/signoff/ci
+step signoff   signoff run signoff/sre.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci
 
 # Flow through global placement, then the floorplan targets and the constraints
 step flow      make ci-flow THREADS="$threads"
