@@ -49,3 +49,27 @@ from the macro that starts its recurrence. Every other unit lies between
 in the RTL of the stream input, the decoder and the transform, and they are
 recorded with the next runs. The run met neither the 5% target (-0.42 ns)
 nor zero, and nothing beyond detailed placement was run.
+
+Rounding bit of revision B1
+===========================
+
+The static timer propagates the constant of the tie-low cell in
+``u_round_bit``, so B0's timing reports leave out the carry that the rounding
+bit starts in B1 (a set_case_analysis of 1 on the tie output is overridden by
+the propagated 0, STA-1521). On the p03 database the tie cell was removed in
+a scratch session, its seven loads were held at 0 and then at 1 by case
+analysis, and the slack was read at every register in their fan-out cone
+(15 registers of ``u_back.u_requant``, found by walking the netlist). The
+following table gives the result.
+
+===========  ==========================  ==============================
+Rounding     Worst slack in the cone     Register
+===========  ==========================  ==============================
+0 (B0)       +3.37 ns                    ``sum_fraction[12]``
+1 (B1)       +2.61 ns                    ``sum_fraction[13]``
+===========  ==========================  ==============================
+
+One register of the cone (``sum_fraction[9]``) could not be looked up by
+name in the timer, so 14 of the 15 were read. The reading was made by hand
+and is not yet a script of the flow; it has to be repeated on the routed
+database before the base layers are frozen.
