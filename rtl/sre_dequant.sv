@@ -174,12 +174,26 @@ module sre_dequant (
   logic [8:0]  step_row;
   logic [2:0]  step_lane;
 
+  logic        factor_valid;
+  logic        factor_coef;
+  logic        factor_first;
+  logic        factor_last;
+  logic        factor_abort;
+  logic [11:0] factor_value;
+  logic        factor_large;
+  logic        factor_negative;
+  logic [7:0]  factor_step;
+  logic [8:0]  factor_row;
+  logic [2:0]  factor_lane;
+
   logic        product_valid;
   logic        product_coef;
   logic        product_first;
   logic        product_last;
   logic        product_abort;
-  logic [23:0] product;
+  logic [19:0] product;
+  logic        product_large;
+  logic        product_negative;
   logic [8:0]  product_row;
   logic [2:0]  product_lane;
 
@@ -193,11 +207,13 @@ module sre_dequant (
     if (!rst_n) begin
       wait_valid    <= 1'b0;
       step_valid    <= 1'b0;
+      factor_valid  <= 1'b0;
       product_valid <= 1'b0;
     end else begin
       wait_valid    <= issue;
       step_valid    <= wait_valid;
-      product_valid <= step_valid;
+      factor_valid  <= step_valid;
+      product_valid <= factor_valid;
     end
   end
 
@@ -222,14 +238,29 @@ module sre_dequant (
       step_row   <= wait_row;
       step_lane  <= wait_lane;
     end
+    // A value outside 12 bits saturates for every step but 0
     if (step_valid) begin
-      product_coef  <= step_coef;
-      product_first <= step_first;
-      product_last  <= step_last;
-      product_abort <= step_abort;
-      product       <= $signed({{8{step_value[15]}}, step_value}) * $signed({16'd0, step});
-      product_row   <= step_row;
-      product_lane  <= step_lane;
+      factor_coef     <= step_coef;
+      factor_first    <= step_first;
+      factor_last     <= step_last;
+      factor_abort    <= step_abort;
+      factor_value    <= step_value[11:0];
+      factor_large    <= step_value[15:11] != 5'b00000 && step_value[15:11] != 5'b11111;
+      factor_negative <= step_value[15];
+      factor_step     <= step;
+      factor_row      <= step_row;
+      factor_lane     <= step_lane;
+    end
+    if (factor_valid) begin
+      product_coef     <= factor_coef;
+      product_first    <= factor_first;
+      product_last     <= factor_last;
+      product_abort    <= factor_abort;
+      product          <= $signed({{8{factor_value[11]}}, factor_value}) * $signed({12'd0, factor_step});
+      product_large    <= factor_large && factor_step != 8'd0;
+      product_negative <= factor_negative;
+      product_row      <= factor_row;
+      product_lane     <= factor_lane;
     end
   end
 
@@ -237,9 +268,11 @@ module sre_dequant (
   logic [11:0] saturated;
 
   always_comb begin
-    if (!product[23] && product[22:11] != 12'd0) begin
+    if (product_large) begin
+      saturated = product_negative ? 12'h800 : 12'h7FF;
+    end else if (!product[19] && product[18:11] != 8'd0) begin
       saturated = 12'h7FF;
-    end else if (product[23] && product[22:11] != 12'hFFF) begin
+    end else if (product[19] && product[18:11] != 8'hFF) begin
       saturated = 12'h800;
     end else begin
       saturated = product[11:0];
@@ -255,6 +288,7 @@ module sre_dequant (
   assign write_row   = product_row;
   assign write_lane  = product_lane;
 
-  assign stage_count = 3'(hold_valid) + 3'(wait_valid) + 3'(step_valid) + 3'(product_valid);
+  assign stage_count = 3'(hold_valid) + 3'(wait_valid) + 3'(step_valid) + 3'(factor_valid)
+                       + 3'(product_valid);
 
 endmodule

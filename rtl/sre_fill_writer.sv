@@ -34,8 +34,10 @@ module sre_fill_writer (
   // ==========================================================================
 
   logic [DEPTH-1:0][27:0] queue_entry;
+  logic [27:0]            write_entry;
   logic [2:0]             write_pointer;
   logic [2:0]             read_pointer;
+  logic [2:0]             read_after_pop;
   logic                   pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -50,11 +52,29 @@ module sre_fill_writer (
     end
   end
 
+  assign write_entry    = {write_coef, write_first, write_last, write_abort,
+                           write_value, write_row, write_lane};
+  assign read_after_pop = read_pointer + 3'd1;
+
   always_ff @(posedge clk) begin
     if (write_valid) begin
-      queue_entry[write_pointer] <= {write_coef, write_first, write_last, write_abort,
-                                     write_value, write_row, write_lane};
+      queue_entry[write_pointer] <= write_entry;
     end
+  end
+
+  // The head entry is kept in its own register, with both of its next values
+  // prepared from the pointers, so that the late pop only picks one
+  logic [27:0] head_entry;
+  logic [27:0] head_stay;
+  logic [27:0] head_advance;
+
+  assign head_stay    = write_valid && write_pointer == read_pointer ? write_entry
+                                                                     : queue_entry[read_pointer];
+  assign head_advance = write_valid && write_pointer == read_after_pop ? write_entry
+                                                                       : queue_entry[read_after_pop];
+
+  always_ff @(posedge clk) begin
+    head_entry <= pop ? head_advance : head_stay;
   end
 
   logic        head_valid;
@@ -68,7 +88,7 @@ module sre_fill_writer (
 
   assign head_valid = queue_count != 4'd0;
   assign {head_coef, head_first, head_last, head_abort, head_value, head_row, head_lane}
-         = queue_entry[read_pointer];
+         = head_entry;
 
   // ==========================================================================
   // Sequencing

@@ -109,6 +109,8 @@ module sre_huff_dec
   logic [16:1]      long_select;
   logic             symbol_no_code;
   logic             entry_from_dt1;
+  logic             short_from_dt0;
+  logic             short_from_dt1;
   logic             first_symbol;
   logic [6:0]       position;
   logic [5:0]       block;
@@ -122,6 +124,9 @@ module sre_huff_dec
 
   logic             go;
   logic             start;
+  logic             switch_pending;
+  logic             shift_pending;
+  logic [4:0]       pending_consume;
 
   assign go    = state == DECODE && decode_ready;
   assign start = state == IDLE && next_ready;
@@ -136,7 +141,6 @@ module sre_huff_dec
   logic [3:0]       run;
   logic [3:0]       size;
   logic [4:0]       consume;
-  logic [WIDTH-1:0] shifted;
   logic [15:0]      window;
 
   assign entry       = entry_from_dt1 ? dt1_read_data : dt0_read_data;
@@ -145,30 +149,35 @@ module sre_huff_dec
   assign run         = symbol[7:4];
   assign size        = symbol[3:0];
   assign consume     = code_length + {1'b0, size};
-  assign shifted     = bits << consume;
 
-  // The next window is selected by size, then by code length, without the
-  // length add, which only feeds the buffer update
-  logic [46:0] window_source;
-  logic [31:0] after_size;
-  logic [16:1] length_select;
-
-  assign window_source = bits[WIDTH-1 -: 47];
+  // The next window is selected in one step by the one-hot sum of code length
+  // and size. Both one-hot codes are decoded from each capture register and
+  // gated by flags registered in cycle A, so no entry mux sits in front.
+  logic [16:1] length_hot;
+  logic [11:0] size_hot;
+  logic [27:1] consume_hot;
 
   always_comb begin
-    after_size = '0;
-    for (int i = 0; i < 16; i++) begin
-      after_size = after_size | ({32{size == 4'(i)}} & window_source[46-i -: 32]);
+    for (int i = 1; i <= 16; i++) begin
+      length_hot[i] = long_select[i]
+                      || (short_from_dt0 && dt0_read_data[15:12] == 4'(i))
+                      || (short_from_dt1 && dt1_read_data[15:12] == 4'(i));
+    end
+    for (int i = 0; i < 12; i++) begin
+      size_hot[i] = entry_from_dt1 ? dt1_read_data[3:0] == 4'(i) : dt0_read_data[3:0] == 4'(i);
     end
   end
 
   always_comb begin
+    consume_hot = '0;
     for (int i = 1; i <= 16; i++) begin
-      length_select[i] = symbol_long ? long_select[i] : entry[15:12] == 4'(i);
+      for (int j = 0; j < 12; j++) begin
+        consume_hot[i+j] = consume_hot[i+j] || (length_hot[i] && size_hot[j]);
+      end
     end
     window = '0;
-    for (int i = 1; i <= 16; i++) begin
-      window = window | ({16{length_select[i]}} & after_size[31-i -: 16]);
+    for (int i = 1; i <= 27; i++) begin
+      window = window | ({16{consume_hot[i]}} & bits[WIDTH-1-i -: 16]);
     end
   end
 
@@ -200,35 +209,35 @@ module sre_huff_dec
   logic        ac_no_code;
   logic [4:0]  ac_length;
   logic [16:1] ac_select;
-  logic [7:0]  ac_address;
+  logic [8:0]  ac_address;
   logic        dc_first;
   logic        dc_no_code;
   logic [4:0]  dc_length;
   logic [16:1] dc_select;
-  logic [7:0]  dc_address;
+  logic [8:0]  dc_address;
 
   sre_huff_match #(
     .FIRST_LENGTH (9)
   ) u_ac_match (
-    .window       (window),
-    .limits       (limit[7:0]),
-    .first_level  (ac_first),
-    .no_code      (ac_no_code),
-    .long_length  (ac_length),
-    .long_select  (ac_select),
-    .long_address (ac_address)
+    .window        (window),
+    .limits        (limit[7:0]),
+    .first_level   (ac_first),
+    .no_code       (ac_no_code),
+    .long_length   (ac_length),
+    .long_select   (ac_select),
+    .table_address (ac_address)
   );
 
   sre_huff_match #(
     .FIRST_LENGTH (8)
   ) u_dc_match (
-    .window       (window),
-    .limits       (limit[16:8]),
-    .first_level  (dc_first),
-    .no_code      (dc_no_code),
-    .long_length  (dc_length),
-    .long_select  (dc_select),
-    .long_address (dc_address)
+    .window        (window),
+    .limits        (limit[16:8]),
+    .first_level   (dc_first),
+    .no_code       (dc_no_code),
+    .long_length   (dc_length),
+    .long_select   (dc_select),
+    .table_address (dc_address)
   );
 
   // Next table address
@@ -244,11 +253,9 @@ module sre_huff_dec
     if (start || tile_end) begin
       dt1_address = prefetch_address;
     end else if (!next_dc) begin
-      dt1_address = {1'b1, ac_address};
-    end else if (dc_first) begin
-      dt1_address = {1'b0, window[15:8]};
+      dt1_address = {1'b1, ac_address[7:0]};
     end else begin
-      dt1_address = {1'b1, dc_address};
+      dt1_address = dc_address;
     end
   end
 
@@ -267,29 +274,51 @@ module sre_huff_dec
   logic             ended_after_refill;
 
   assign refill_count       = {1'b0, current_word_bytes, 3'b000};
-  assign refill             = state != IDLE && !go && current_word_valid && !bits_ended
-                              && bit_count + refill_count <= 7'(WIDTH);
+  assign refill             = state != IDLE && !go && !switch_pending && current_word_valid
+                              && !bits_ended && bit_count + refill_count <= 7'(WIDTH);
   assign refill_bits        = {current_word_data, {(WIDTH-32){1'b0}}} >> bit_count;
   assign current_word_take  = refill;
   assign count_after_refill = refill ? bit_count + refill_count : bit_count;
   assign ended_after_refill = bits_ended || (refill && current_word_end);
+
+  // The count drops in cycle B, but the buffer shifts in the cycle after,
+  // together with any refill, to keep the wide shift out of cycle B. A new
+  // tile's bits are loaded in the cycle after the switch as well.
+  logic [WIDTH-1:0] aligned_bits;
+
+  assign aligned_bits = shift_pending ? bits << pending_consume : bits;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      switch_pending  <= 1'b0;
+      shift_pending   <= 1'b0;
+      pending_consume <= '0;
+    end else begin
+      switch_pending  <= switch_now;
+      shift_pending   <= go;
+      pending_consume <= consume;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bits       <= '0;
       bit_count  <= '0;
       bits_ended <= 1'b0;
-    end else if (switch_now) begin
+    end else if (switch_pending) begin
       bits       <= next_bits;
       bit_count  <= next_count;
       bits_ended <= next_ended;
-    end else if (go) begin
-      bits       <= shifted;
-      bit_count  <= bit_count - {2'b00, consume};
-    end else if (refill) begin
-      bits       <= bits | refill_bits;
-      bit_count  <= count_after_refill;
-      bits_ended <= ended_after_refill;
+    end else begin
+      if (shift_pending || refill) begin
+        bits <= aligned_bits | (refill ? refill_bits : '0);
+      end
+      if (go) begin
+        bit_count <= bit_count - {2'b00, consume};
+      end else if (refill) begin
+        bit_count  <= count_after_refill;
+        bits_ended <= ended_after_refill;
+      end
     end
   end
 
@@ -297,51 +326,68 @@ module sre_huff_dec
   logic [6:0] next_word_count;
   logic       next_loaded;
 
-  assign next_loaded     = next_count >= 7'(READY_COUNT) || next_ended;
+  // The loaded flag is a register, since the stream input's word take
+  // depends on it
   assign next_word_count = {1'b0, next_word_bytes, 3'b000};
-  assign next_word_take  = next_claimed && next_word_valid && !next_loaded;
+  assign next_word_take  = next_claimed && next_word_valid && !next_loaded && !switch_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_bits  <= '0;
-      next_count <= '0;
-      next_ended <= 1'b0;
-    end else if (switch_now) begin
-      next_bits  <= '0;
-      next_count <= '0;
-      next_ended <= 1'b0;
+      next_bits   <= '0;
+      next_count  <= '0;
+      next_ended  <= 1'b0;
+      next_loaded <= 1'b0;
+    end else if (switch_pending) begin
+      next_bits   <= '0;
+      next_count  <= '0;
+      next_ended  <= 1'b0;
+      next_loaded <= 1'b0;
     end else if (next_word_take) begin
-      next_bits  <= next_bits | ({next_word_data, {(WIDTH-32){1'b0}}} >> {next_count[6:3], 3'b000});
-      next_count <= next_count + next_word_count;
-      next_ended <= next_word_end;
+      next_bits   <= next_bits | ({next_word_data, {(WIDTH-32){1'b0}}} >> {next_count[6:3], 3'b000});
+      next_count  <= next_count + next_word_count;
+      next_ended  <= next_word_end;
+      next_loaded <= next_count + next_word_count >= 7'(READY_COUNT) || next_word_end;
     end
   end
 
-  // First DC code of the next tile
+  // First DC code of the next tile, from a registered copy of the window. A
+  // tile starts only once the bits have been loaded for two cycles, so the
+  // compare result is registered by then.
+  logic [15:0] first_window;
+  logic        next_settled;
   logic        first_level;
   logic        first_no_code;
   logic [4:0]  first_length;
   logic [16:1] first_select;
-  logic [7:0]  first_address;
+  logic [8:0]  first_address;
 
   sre_huff_match #(
     .FIRST_LENGTH (8)
   ) u_prefetch_match (
-    .window       (next_bits[WIDTH-1 -: 16]),
-    .limits       (limit[16:8]),
-    .first_level  (first_level),
-    .no_code      (first_no_code),
-    .long_length  (first_length),
-    .long_select  (first_select),
-    .long_address (first_address)
+    .window        (first_window),
+    .limits        (limit[16:8]),
+    .first_level   (first_level),
+    .no_code       (first_no_code),
+    .long_length   (first_length),
+    .long_select   (first_select),
+    .table_address (first_address)
   );
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_settled <= 1'b0;
+    end else begin
+      next_settled <= next_loaded && !switch_pending;
+    end
+  end
+
   always_ff @(posedge clk) begin
+    first_window     <= next_bits[WIDTH-1 -: 16];
     prefetch_long    <= !first_level;
     prefetch_length  <= first_length;
     prefetch_select  <= first_select;
     prefetch_no_code <= first_no_code;
-    prefetch_address <= first_level ? {1'b0, next_bits[WIDTH-1 -: 8]} : {1'b1, first_address};
+    prefetch_address <= first_address;
   end
 
   // ==========================================================================
@@ -370,8 +416,13 @@ module sre_huff_dec
         state <= DECODE;
       end
 
-      decode_ready <= (count_after_refill >= 7'(READY_COUNT) || ended_after_refill) && item_credit;
-      next_ready   <= next_claimed && next_loaded && next_valid && (fill_bank_free || fill_open)
+      if (switch_pending) begin
+        decode_ready <= next_loaded && item_credit;
+      end else begin
+        decode_ready <= (count_after_refill >= 7'(READY_COUNT) || ended_after_refill) && item_credit;
+      end
+      next_ready   <= next_claimed && next_loaded && next_settled && next_valid
+                      && (fill_bank_free || fill_open)
                       && !start_pending && !next_take && !switch_now;
 
       if (switch_now) begin
@@ -400,6 +451,8 @@ module sre_huff_dec
       long_select    <= '0;
       symbol_no_code <= 1'b0;
       entry_from_dt1 <= 1'b1;
+      short_from_dt0 <= 1'b0;
+      short_from_dt1 <= 1'b1;
       first_symbol   <= 1'b0;
       position       <= '0;
       block          <= '0;
@@ -412,6 +465,8 @@ module sre_huff_dec
         long_select    <= prefetch_select;
         symbol_no_code <= prefetch_no_code;
         entry_from_dt1 <= 1'b1;
+        short_from_dt0 <= 1'b0;
+        short_from_dt1 <= !prefetch_long;
         first_symbol   <= 1'b1;
         position       <= '0;
         block          <= '0;
@@ -422,6 +477,8 @@ module sre_huff_dec
         long_select    <= next_dc ? dc_select : ac_select;
         symbol_no_code <= next_dc ? dc_no_code : ac_no_code;
         entry_from_dt1 <= next_dc || !ac_first;
+        short_from_dt0 <= !next_dc && ac_first;
+        short_from_dt1 <= next_dc && dc_first;
         first_symbol   <= 1'b0;
         position       <= symbol_dc ? 7'd1 : position + {3'b000, run} + 7'd1;
         block          <= block + 6'(block_end);

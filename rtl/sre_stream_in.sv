@@ -46,6 +46,28 @@ module sre_stream_in (
   } receive_t;
 
   // ==========================================================================
+  // Decoder events
+  // ==========================================================================
+
+  // The decoder's switch and release act one cycle late, which keeps its
+  // symbol path out of this unit. The decoder takes no word in that cycle.
+  logic switch_seen;
+  logic release_seen;
+  logic release_error_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      switch_seen        <= 1'b0;
+      release_seen       <= 1'b0;
+      release_error_seen <= 1'b0;
+    end else begin
+      switch_seen        <= tile_switch;
+      release_seen       <= tile_release;
+      release_error_seen <= release_error;
+    end
+  end
+
+  // ==========================================================================
   // Port register and skid buffer
   // ==========================================================================
 
@@ -54,7 +76,12 @@ module sre_stream_in (
   logic        port_last;
   logic        port_valid;
 
-  logic [SKID_DEPTH-1:0][36:0] skid_entry;
+  logic [3:0]                  port_ff;
+  logic [3:0]                  port_zero;
+  logic                        port_header;
+  logic [45:0]                 port_entry;
+
+  logic [SKID_DEPTH-1:0][45:0] skid_entry;
   logic [1:0]                  skid_count;
   logic [1:0]                  skid_count_next;
   logic                        skid_pop;
@@ -62,6 +89,9 @@ module sre_stream_in (
   logic [3:0]                  head_keep;
   logic                        head_last;
   logic                        head_valid;
+  logic [3:0]                  head_ff;
+  logic [3:0]                  head_zero;
+  logic                        is_header;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,6 +106,17 @@ module sre_stream_in (
     port_keep <= s_axis_tkeep;
     port_last <= s_axis_tlast;
   end
+
+  // Byte classes enter the skid buffer with their word
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      port_ff[i]   = port_data[8*i +: 8] == 8'hFF;
+      port_zero[i] = port_data[8*i +: 8] == 8'h00;
+    end
+  end
+
+  assign port_header = port_ff[0] && port_data[15:10] == 6'b110100;
+  assign port_entry  = {port_header, port_zero, port_ff, port_last, port_keep, port_data};
 
   assign skid_count_next = skid_count + 2'(port_valid) - 2'(skid_pop);
 
@@ -94,12 +135,12 @@ module sre_stream_in (
     for (int i = 0; i < SKID_DEPTH; i++) begin
       if (skid_pop) begin
         if (port_valid && 2'(i) == skid_count - 2'd1) begin
-          skid_entry[i] <= {port_last, port_keep, port_data};
+          skid_entry[i] <= port_entry;
         end else if (i < SKID_DEPTH - 1) begin
           skid_entry[i] <= skid_entry[i+1];
         end
       end else if (port_valid && 2'(i) == skid_count) begin
-        skid_entry[i] <= {port_last, port_keep, port_data};
+        skid_entry[i] <= port_entry;
       end
     end
   end
@@ -108,6 +149,9 @@ module sre_stream_in (
   assign head_data  = skid_entry[0][31:0];
   assign head_keep  = skid_entry[0][35:32];
   assign head_last  = skid_entry[0][36];
+  assign head_ff    = skid_entry[0][40:37];
+  assign head_zero  = skid_entry[0][44:41];
+  assign is_header  = skid_entry[0][45];
 
   // ==========================================================================
   // Unstuffing
@@ -131,15 +175,15 @@ module sre_stream_in (
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       byte_valid[i] = !head_last || head_keep[i];
-      after_ff[i]   = (i == 0) ? held_ff : (head_byte[i-1] == 8'hFF);
-      stuffed[i]    = byte_valid[i] && after_ff[i] && head_byte[i] == 8'h00;
-      marker[i]     = byte_valid[i] && after_ff[i] && head_byte[i] != 8'h00;
+      after_ff[i]   = (i == 0) ? held_ff : head_ff[i-1];
+      stuffed[i]    = byte_valid[i] && after_ff[i] && head_zero[i];
+      marker[i]     = byte_valid[i] && after_ff[i] && !head_zero[i];
     end
     marker[4] = 1'b0;
   end
 
   assign word_marker    = |marker[3:0];
-  assign hold_last_byte = !head_last && head_byte[3] == 8'hFF;
+  assign hold_last_byte = !head_last && head_ff[3];
   assign emit_held      = held_ff && stuffed[0];
 
   // A marker also removes the 0xFF in front of it
@@ -186,13 +230,13 @@ module sre_stream_in (
   logic        input_slot;
   logic        current_slot;
   logic        current_live;
-  logic        is_header;
   logic        parse_free;
   logic        header_take;
   logic        load_word;
   logic        load_end;
   logic        load_slot;
   logic        error_pulse;
+  logic        release_discard;
 
   logic        parse_valid;
   logic [31:0] parse_data;
@@ -208,8 +252,11 @@ module sre_stream_in (
   logic [1:0]                   queue_count;
   logic                         queue_push;
 
-  assign is_header  = head_data[7:0] == 8'hFF && head_data[15:10] == 6'b110100;
   assign parse_free = !parse_valid || parse_done;
+
+  // After a packet is dropped for an error, the words that follow it are
+  // discarded without a further error, although the release comes a cycle late
+  assign release_discard = release_seen && release_error_seen && input_slot == current_slot;
 
   always_comb begin
     receive_state_next = receive_state;
@@ -247,7 +294,7 @@ module sre_stream_in (
           end
           EXPECT: begin
             skid_pop           = 1'b1;
-            error_pulse        = 1'b1;
+            error_pulse        = !release_discard;
             receive_state_next = DISCARD;
           end
           REST: begin
@@ -273,8 +320,8 @@ module sre_stream_in (
     end
 
     // Release of the packet still arriving
-    if (tile_release && !header_take && input_slot == current_slot) begin
-      if (release_error) begin
+    if (release_seen && !header_take && input_slot == current_slot) begin
+      if (release_error_seen) begin
         receive_state_next = DISCARD;
       end else if (receive_state_next == DATA) begin
         receive_state_next = REST;
@@ -316,12 +363,12 @@ module sre_stream_in (
       current_live <= 1'b0;
       next_claimed <= 1'b0;
     end else begin
-      if (tile_switch) begin
+      if (switch_seen) begin
         current_slot <= !current_slot;
         current_live <= 1'b1;
         next_claimed <= 1'b0;
       end else begin
-        if (tile_release) begin
+        if (release_seen) begin
           current_live <= 1'b0;
         end
         if (header_take) begin
@@ -344,7 +391,7 @@ module sre_stream_in (
     queue_push = 1'b0;
     parse_done = 1'b0;
     if (parse_valid) begin
-      if (tile_release || tile_switch) begin
+      if (release_seen || switch_seen) begin
         parse_done = parse_slot == current_slot;
       end else if (parse_to_current) begin
         queue_push = queue_count != 2'(QUEUE_DEPTH);
@@ -388,7 +435,7 @@ module sre_stream_in (
   logic queue_pop;
   logic queue_flush;
 
-  assign queue_flush = tile_release || tile_switch;
+  assign queue_flush = release_seen || switch_seen;
   assign queue_pop   = current_word_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
