@@ -4,27 +4,15 @@
 
 module sre_mac_lane (
   input  logic               clk,
-  input  logic               rst_n,
-  input  logic               issue_valid,
   input  logic signed [12:0] operand,
   input  logic signed [12:0] coefficient,
-  output logic               product_valid,
   output logic signed [25:0] product
 );
 
-  logic               operand_valid;
   logic signed [12:0] operand_q;
   logic signed [12:0] coefficient_q;
 
   // Operand registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      operand_valid <= 1'b0;
-    end else begin
-      operand_valid <= issue_valid;
-    end
-  end
-
   always_ff @(posedge clk) begin
     operand_q     <= operand;
     coefficient_q <= coefficient;
@@ -39,19 +27,8 @@ module sre_mac_lane (
   assign coefficient_low  = {1'b0, coefficient_q[5:0]};
 
   // Partial products
-  logic               partial_valid;
   logic signed [18:0] partial_low;
   logic signed [19:0] partial_high;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      partial_valid <= 1'b0;
-      product_valid <= 1'b0;
-    end else begin
-      partial_valid <= operand_valid;
-      product_valid <= partial_valid;
-    end
-  end
 
   always_ff @(posedge clk) begin
     partial_low  <= operand_q * coefficient_low;

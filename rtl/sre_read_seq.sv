@@ -30,9 +30,8 @@ module sre_read_seq
   output logic        return_second,
   output logic        return_last,
   output logic        return_from_tb,
-  output logic        store_read_valid,
-  output logic [1:0]  store_read_id,
-  output logic [2:0]  store_read_row,
+  output logic [2:0]  store_read_slots,
+  output logic [31:0] store_read_rows,
   input  logic        unit_pop,
 
   // Store writes
@@ -358,8 +357,10 @@ module sre_read_seq
     end
   end
 
-  assign start = tile_active && (!read_busy || read_finish) && (descriptors != 2'd2 || pass_done)
-              && slots_ok;
+  // A pass starts only while the resizer holds at most one descriptor. Its
+  // last issue comes too late in the cycle to free a place at once, and the
+  // reader never finishes a pass while two are still waiting.
+  assign start = tile_active && (!read_busy || read_finish) && (descriptors != 2'd2) && slots_ok;
 
   // Destinations
   logic [1:0] first_dest;
@@ -637,11 +638,19 @@ module sre_read_seq
     if (!rst_n) begin
       tag_valid[0]     <= 1'b0;
       tag_valid[1]     <= 1'b0;
-      store_read_valid <= 1'b0;
+      store_read_slots <= '0;
+      store_read_rows  <= '0;
     end else begin
-      tag_valid[0]     <= read_now;
-      tag_valid[1]     <= tag_valid[0];
-      store_read_valid <= read_now && !read_from_tb;
+      tag_valid[0] <= read_now;
+      tag_valid[1] <= tag_valid[0];
+      for (int s = 0; s < 3; s++) begin
+        store_read_slots[s] <= read_now && !read_from_tb && (source_store == 2'(s + 1));
+      end
+      for (int s = 0; s < 4; s++) begin
+        for (int r = 0; r < 8; r++) begin
+          store_read_rows[8*s + r] <= read_now && !read_from_tb && (source_store == 2'(s)) && (row == 3'(r));
+        end
+      end
     end
   end
 
@@ -654,8 +663,6 @@ module sre_read_seq
     tag_second[1]  <= tag_second[0];
     tag_last[1]    <= tag_last[0];
     tag_tb[1]      <= tag_tb[0];
-    store_read_id  <= source_store;
-    store_read_row <= row;
   end
 
   assign return_valid   = tag_valid[1];

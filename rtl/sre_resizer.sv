@@ -26,8 +26,7 @@ module sre_resizer
   input  logic         return_last,
   input  logic         return_from_tb,
   input  logic [127:0] tb_row,
-  input  logic [1:0]   store_read_id,
-  input  logic [2:0]   store_read_row,
+  input  logic [7:0]   store_read_rows,
   input  logic [95:0]  slot_row,
   output logic         unit_pop,
 
@@ -88,11 +87,20 @@ module sre_resizer
   assign intermediate_even = (write_valid1 && write_store1 == 2'd0) ? write_data1 : write_data0;
   assign intermediate_odd  = (write_valid0 && write_store0 == 2'd0) ? write_data0 : write_data1;
 
-  // Store row capture, one cycle after the read address
+  // Store row capture, one cycle after the one-hot read selects, which are
+  // clear for every store but the one read
+  logic [95:0] intermediate_row;
   logic [95:0] store_row_q;
 
+  always_comb begin
+    intermediate_row = '0;
+    for (int r = 0; r < 8; r++) begin
+      intermediate_row = intermediate_row | (intermediate_rows[96*r +: 96] & {96{store_read_rows[r]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
-    store_row_q <= (store_read_id == 2'd0) ? intermediate_rows[96*store_read_row +: 96] : slot_row;
+    store_row_q <= intermediate_row | slot_row;
   end
 
   // ==========================================================================
@@ -106,7 +114,8 @@ module sre_resizer
   logic [96*UNIT_ENTRIES-1:0]    unit_first;
   logic [96*UNIT_ENTRIES-1:0]    unit_second;
   logic [UNIT_ENTRIES-1:0]       unit_valid;
-  logic [1:0]                    unit_head;
+  logic [UNIT_ENTRIES-1:0]       head_select;
+  logic [UNIT_ENTRIES-1:0]       after_select;
   logic [95:0]                   return_row;
 
   for (genvar u = 0; u < 8; u++) begin : g_return_lane
@@ -115,11 +124,13 @@ module sre_resizer
 
   logic [UNIT_ENTRIES-1:0] first_write;
   logic [UNIT_ENTRIES-1:0] second_write;
+  logic [UNIT_ENTRIES-1:0] return_select;
 
   always_comb begin
     for (int x = 0; x < UNIT_ENTRIES; x++) begin
-      first_write[x]  = return_valid && !return_second && (return_entry == 2'(x));
-      second_write[x] = return_valid && return_second && (return_entry == 2'(x));
+      return_select[x] = (return_entry == 2'(x));
+      first_write[x]   = return_valid && !return_second && return_select[x];
+      second_write[x]  = return_valid && return_second && return_select[x];
     end
   end
 
@@ -141,17 +152,19 @@ module sre_resizer
     );
   end
 
+  // The head entry and the one after it are kept one-hot, since their
+  // selects fan out over four 96-bit row multiplexers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      unit_valid <= '0;
-      unit_head  <= '0;
+      unit_valid   <= '0;
+      head_select  <= UNIT_ENTRIES'(1);
+      after_select <= UNIT_ENTRIES'(2);
     end else begin
+      unit_valid <= (unit_valid & ~(head_select & {UNIT_ENTRIES{unit_pop}}))
+                  | (return_select & {UNIT_ENTRIES{return_valid && return_last}});
       if (unit_pop) begin
-        unit_valid[unit_head] <= 1'b0;
-        unit_head             <= unit_head + 2'd1;
-      end
-      if (return_valid && return_last) begin
-        unit_valid[return_entry] <= 1'b1;
+        head_select  <= {head_select[UNIT_ENTRIES-2:0], head_select[UNIT_ENTRIES-1]};
+        after_select <= {after_select[UNIT_ENTRIES-2:0], after_select[UNIT_ENTRIES-1]};
       end
     end
   end
@@ -160,38 +173,58 @@ module sre_resizer
   // Pass descriptors
   // ==========================================================================
 
-  logic [7:0] descriptor_q [2];
-  logic [1:0] descriptor_count;
-  logic       descriptor_read;
-  logic       descriptor_write;
+  // The current pass sits in its own register, so that its fields come
+  // straight from flops. A second descriptor waits behind it.
+  localparam int ROW_CYCLES    = (32 + LANES - 1) / LANES;
+  localparam int COLUMN_CYCLES = (64 + LANES - 1) / LANES;
+
+  logic [16:0] descriptor_head;
+  logic [16:0] descriptor_spare;
+  logic [16:0] descriptor_in;
+  logic        head_valid;
+  logic        spare_valid;
+  logic        in_copy;
+  logic        in_halve;
+  logic        in_column_halve;
+  logic [4:0]  in_last_cycle;
 
   logic [1:0] op;
   logic       vertical;
   logic       half;
   logic [1:0] dest0;
   logic [1:0] dest1;
+  logic       is_copy;
+  logic       is_halve;
+  logic       is_pair;
+  logic       column_halve;
+  logic [4:0] last_cycle;
 
-  assign {op, vertical, half, dest0, dest1} = descriptor_q[descriptor_read];
+  // Decoded fields are stored with the descriptor
+  assign in_copy         = (pass_op == OP_COPY);
+  assign in_halve        = (pass_op == OP_HALVE);
+  assign in_column_halve = in_halve && pass_vertical;
+  assign in_last_cycle   = in_copy ? 5'd3 : in_column_halve ? 5'(COLUMN_CYCLES - 1) : 5'(ROW_CYCLES - 1);
+
+  assign descriptor_in = {pass_op, pass_vertical, pass_half, pass_dest0, pass_dest1, in_copy, in_halve,
+                          (pass_op == OP_PAIR), in_column_halve, in_last_cycle};
+  assign {op, vertical, half, dest0, dest1, is_copy, is_halve, is_pair, column_halve, last_cycle} = descriptor_head;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      descriptor_count <= '0;
-      descriptor_read  <= 1'b0;
-      descriptor_write <= 1'b0;
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      if (pass_push) begin
-        descriptor_write <= ~descriptor_write;
-      end
-      if (pass_done) begin
-        descriptor_read <= ~descriptor_read;
-      end
-      descriptor_count <= descriptor_count + {1'b0, pass_push} - {1'b0, pass_done};
+      head_valid  <= spare_valid || pass_push || (head_valid && !pass_done);
+      spare_valid <= spare_valid ? (pass_push || !pass_done) : (head_valid && pass_push && !pass_done);
     end
   end
 
   always_ff @(posedge clk) begin
+    if (pass_done || !head_valid) begin
+      descriptor_head <= spare_valid ? descriptor_spare : descriptor_in;
+    end
     if (pass_push) begin
-      descriptor_q[descriptor_write] <= {pass_op, pass_vertical, pass_half, pass_dest0, pass_dest1};
+      descriptor_spare <= descriptor_in;
     end
   end
 
@@ -199,17 +232,11 @@ module sre_resizer
   // Line issue
   // ==========================================================================
 
-  logic       is_copy;
-  logic       is_halve;
-  logic       is_pair;
   logic [6:0] line_products;
   logic [2:0] last_line;
 
-  assign is_copy       = (op == OP_COPY);
-  assign is_halve      = (op == OP_HALVE);
-  assign is_pair       = (op == OP_PAIR);
-  assign line_products = is_copy ? 7'd0 : (vertical && is_halve) ? 7'd64 : 7'd32;
-  assign last_line     = (vertical && is_halve) ? 3'd3 : 3'd7;
+  assign line_products = is_copy ? 7'd0 : column_halve ? 7'd64 : 7'd32;
+  assign last_line     = column_halve ? 3'd3 : 3'd7;
 
   logic [2:0] line;
   logic [4:0] line_cycle;
@@ -223,7 +250,7 @@ module sre_resizer
   // bits fold away when LANES is a power of two
   assign product_base = 7'(line_cycle * LANES);
   assign line_start   = (line_cycle == 5'd0);
-  assign line_end     = is_copy ? (line_cycle == 5'd3) : (product_base + 7'(LANES) >= line_products);
+  assign line_end     = (line_cycle == last_cycle);
 
   // Rows written by this line
   logic [2:0] row0;
@@ -238,8 +265,8 @@ module sre_resizer
   assign odd_rows_first = !vertical && (dest0 == 2'd0);
   assign line_row       = odd_rows_first ? {line[1:0], ~line[2]} : line;
 
-  assign row0   = (vertical && is_halve) ? {line[1:0], 1'b1} : line_row;
-  assign row1   = (vertical && is_halve) ? {line[1:0], 1'b0} : line_row;
+  assign row0   = column_halve ? {line[1:0], 1'b1} : line_row;
+  assign row1   = column_halve ? {line[1:0], 1'b0} : line_row;
   assign store1 = is_pair ? dest1 : dest0;
 
   logic [5:0] row0_last;
@@ -271,22 +298,28 @@ module sre_resizer
     end
   end
 
-  logic [1:0]  unit_after;
   logic [95:0] head_first;
   logic [95:0] head_second;
   logic [95:0] next_first;
   logic [95:0] next_second;
 
-  assign unit_after  = unit_head + 2'd1;
-  assign head_first  = unit_first[96*unit_head +: 96];
-  assign head_second = unit_second[96*unit_head +: 96];
-  assign next_first  = unit_first[96*unit_after +: 96];
-  assign next_second = unit_second[96*unit_after +: 96];
+  always_comb begin
+    head_first  = '0;
+    head_second = '0;
+    next_first  = '0;
+    next_second = '0;
+    for (int q = 0; q < UNIT_ENTRIES; q++) begin
+      head_first  = head_first | (unit_first[96*q +: 96] & {96{head_select[q]}});
+      head_second = head_second | (unit_second[96*q +: 96] & {96{head_select[q]}});
+      next_first  = next_first | (unit_first[96*q +: 96] & {96{after_select[q]}});
+      next_second = next_second | (unit_second[96*q +: 96] & {96{after_select[q]}});
+    end
+  end
 
   // A line starts only when the slot rows it writes have been read out
-  assign issue = (descriptor_count != 2'd0)
-              && unit_valid[unit_head]
-              && (!need_next || unit_valid[unit_after])
+  assign issue = head_valid
+              && |(unit_valid & head_select)
+              && (!need_next || |(unit_valid & after_select))
               && (!line_start || hazard_free);
 
   // A vertical line moves to its next unit every 8 products
@@ -296,18 +329,25 @@ module sre_resizer
   assign unit_pop  = issue && unit_done;
   assign pass_done = issue && line_end && (line == last_line);
 
+  // The operand selects take the product base from their own register, which
+  // follows line_cycle * LANES, to keep them off the issue control fanout
+  logic [6:0] operand_base;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line       <= '0;
-      line_cycle <= '0;
-      unit_index <= '0;
+      line         <= '0;
+      line_cycle   <= '0;
+      operand_base <= '0;
+      unit_index   <= '0;
     end else if (issue) begin
       if (line_end) begin
-        line       <= (line == last_line) ? 3'd0 : line + 3'd1;
-        line_cycle <= '0;
-        unit_index <= '0;
+        line         <= (line == last_line) ? 3'd0 : line + 3'd1;
+        line_cycle   <= '0;
+        operand_base <= '0;
+        unit_index   <= '0;
       end else begin
-        line_cycle <= line_cycle + 5'd1;
+        line_cycle   <= line_cycle + 5'd1;
+        operand_base <= operand_base + 7'(LANES);
         if (unit_done) begin
           unit_index <= unit_index + 3'd1;
         end
@@ -327,8 +367,7 @@ module sre_resizer
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [95:0]        row_a;
-      logic [95:0]        row_b;
+      logic [6:0]         product_index;
       logic [2:0]         index;
       logic               odd_input;
       logic signed [12:0] value_a;
@@ -338,20 +377,21 @@ module sre_resizer
       logic [1:0]         m;
       logic [2:0]         j;
 
-      row_a = lane_next[l] ? next_first : head_first;
-      row_b = lane_next[l] ? next_second : head_second;
+      product_index = operand_base + 7'(l);
 
       if (vertical) begin
-        index = lane_product[l][2:0];
+        index = product_index[2:0];
       end else if (is_halve) begin
-        index = lane_product[l][4:2];
+        index = product_index[4:2];
       end else begin
-        index = {lane_product[l][4:3], 1'b1};
+        index = {product_index[4:3], 1'b1};
       end
 
-      value_a   = 13'(signed'(row_a[12*index +: 12]));
-      value_b   = 13'(signed'(row_b[12*index +: 12]));
-      odd_input = vertical ? lane_product[l][3] : index[0];
+      // The column is picked before the unit, so that the unit select drives
+      // only 12 bits a lane
+      value_a   = 13'(signed'(lane_next[l] ? next_first[12*index +: 12] : head_first[12*index +: 12]));
+      value_b   = 13'(signed'(lane_next[l] ? next_second[12*index +: 12] : head_second[12*index +: 12]));
+      odd_input = vertical ? product_index[3] : index[0];
 
       // Halving multiplies d = x1 - (-1)^j x2
       if (!is_halve) begin
@@ -362,10 +402,10 @@ module sre_resizer
         lane_operand[l] = value_a - value_b;
       end
 
-      k = vertical ? line : lane_product[l][2:0];
-      i = lane_product[l][4:3];
-      m = vertical ? line[1:0] : lane_product[l][1:0];
-      j = vertical ? lane_product[l][5:3] : lane_product[l][4:2];
+      k = vertical ? line : product_index[2:0];
+      i = product_index[4:3];
+      m = vertical ? line[1:0] : product_index[1:0];
+      j = vertical ? product_index[5:3] : product_index[4:2];
       lane_coefficient[l] = is_halve ? coefficient({1'b1, m, j}) : coefficient({1'b0, k, i});
     end
   end
@@ -374,27 +414,25 @@ module sre_resizer
   // Lanes
   // ==========================================================================
 
-  logic               product_valid [LANES];
-  logic signed [25:0] product       [LANES];
+  // The lanes carry no valid flags, since the accumulator selects below follow
+  // each lane's issues
+  logic signed [25:0] product [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     sre_mac_lane u_lane (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .issue_valid   (issue && lane_active[l]),
-      .operand       (lane_operand[l]),
-      .coefficient   (lane_coefficient[l]),
-      .product_valid (product_valid[l]),
-      .product       (product[l])
+      .clk         (clk),
+      .operand     (lane_operand[l]),
+      .coefficient (lane_coefficient[l]),
+      .product     (product[l])
     );
   end
 
   // Line tags aligned with the lanes
   logic [2:0]      first_q;
   logic [3:0]      last_q;
-  logic [2:0][2:0] cycle_q;
-  logic [2:0][1:0] op_q;
-  logic [2:0]      vertical_q;
+  logic [1:0][2:0] cycle_q;
+  logic [1:0]      row_halve_q;
+  logic [1:0]      lane_issue_q [LANES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -403,6 +441,9 @@ module sre_resizer
       end
       for (int n = 0; n < 4; n++) begin
         last_q[n] <= 1'b0;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        lane_issue_q[l] <= '0;
       end
     end else begin
       first_q[0] <= issue && line_start;
@@ -413,18 +454,18 @@ module sre_resizer
       for (int n = 1; n < 4; n++) begin
         last_q[n] <= last_q[n-1];
       end
+      for (int l = 0; l < LANES; l++) begin
+        lane_issue_q[l][0] <= issue && lane_active[l];
+        lane_issue_q[l][1] <= lane_issue_q[l][0];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    cycle_q[0]    <= line_cycle[2:0];
-    op_q[0]       <= op;
-    vertical_q[0] <= vertical;
-    for (int n = 1; n < 3; n++) begin
-      cycle_q[n]    <= cycle_q[n-1];
-      op_q[n]       <= op_q[n-1];
-      vertical_q[n] <= vertical_q[n-1];
-    end
+    cycle_q[0]     <= line_cycle[2:0];
+    cycle_q[1]     <= cycle_q[0];
+    row_halve_q[0] <= is_halve && !vertical;
+    row_halve_q[1] <= row_halve_q[0];
   end
 
   // ==========================================================================
@@ -463,43 +504,56 @@ module sre_resizer
   // Product p of a line goes to position p mod 8, so a cycle gives each
   // position at most one product. An odd halving output 2m + 1 collects
   // positions m and m + 4.
-  logic [223:0] accumulator;
-  logic [207:0] position_product;
-  logic [2:0]   accumulate_base;
+  // The lane of each accumulator is decoded a cycle ahead, with the products
+  // still in the lanes. An odd halving output takes lane select a for
+  // position m and select b for position m + 4.
+  logic [223:0]     accumulator;
+  logic [LANES-1:0] select_a [8];
+  logic [LANES-1:0] select_b [8];
 
-  assign accumulate_base = 3'(cycle_q[2] * LANES);
-
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int x = 0; x < 8; x++) begin
-      logic [2:0] lane;
-      lane = 3'(x) - accumulate_base;
-      position_product[26*x +: 26] = '0;
       for (int l = 0; l < LANES; l++) begin
-        if (lane == l && product_valid[l]) begin
-          position_product[26*x +: 26] = product[l];
+        logic [2:0] position;
+        position = 3'(cycle_q[1] * LANES + l);
+        if (row_halve_q[1]) begin
+          select_a[x][l] <= lane_issue_q[l][1] && (x % 2 == 1) && (position == 3'(x / 2));
+          select_b[x][l] <= lane_issue_q[l][1] && (x % 2 == 1) && (position == 3'(x / 2 + 4));
+        end else begin
+          select_a[x][l] <= lane_issue_q[l][1] && (position == 3'(x));
+          select_b[x][l] <= 1'b0;
         end
       end
     end
   end
 
+  // With at most four lanes, positions m and m + 4 never take products in
+  // the same cycle, so the two selects are merged without an adder. The
+  // line's first sum has its own adder, so that the wide first-cycle select
+  // comes after the adders rather than before them.
   always_ff @(posedge clk) begin
     for (int x = 0; x < 8; x++) begin
-      logic               row_halve;
       logic signed [27:0] start;
       logic signed [27:0] addend;
+      logic [25:0]        product_a;
+      logic [25:0]        product_b;
 
-      row_halve = (op_q[2] == OP_HALVE) && !vertical_q[2];
-      start     = first_q[2] ? 28'(signed'({direct_q[12*x +: 12], 12'h800})) : signed'(accumulator[28*x +: 28]);
+      start = 28'(signed'({direct_q[12*x +: 12], 12'h800}));
 
-      if (!row_halve) begin
-        addend = 28'(signed'(position_product[26*x +: 26]));
-      end else if (x % 2 == 1) begin
-        addend = 28'(signed'(position_product[26*(x/2) +: 26])) + 28'(signed'(position_product[26*(x/2+4) +: 26]));
-      end else begin
-        addend = 28'sd0;
+      product_a = '0;
+      product_b = '0;
+      for (int l = 0; l < LANES; l++) begin
+        product_a = product_a | (product[l] & {26{select_a[x][l]}});
+        product_b = product_b | (product[l] & {26{select_b[x][l]}});
       end
 
-      accumulator[28*x +: 28] <= start + addend;
+      if (LANES > 4) begin
+        addend = 28'(signed'(product_a)) + 28'(signed'(product_b));
+      end else begin
+        addend = 28'(signed'(product_a | product_b));
+      end
+
+      accumulator[28*x +: 28] <= first_q[2] ? start + addend : signed'(accumulator[28*x +: 28]) + addend;
     end
   end
 
@@ -514,7 +568,7 @@ module sre_resizer
   logic [103:0] side_issue;
   logic [103:0] side_final;
 
-  assign side_here = (vertical && is_halve) ? (unit_index == line) : (unit_index == 3'd0);
+  assign side_here = column_halve ? (unit_index == line) : (unit_index == 3'd0);
 
   always_comb begin
     for (int o = 0; o < 8; o++) begin
@@ -522,7 +576,7 @@ module sre_resizer
       logic signed [12:0] value_b;
       value_a = 13'(signed'(head_first[12*o +: 12]));
       value_b = 13'(signed'(head_second[12*o +: 12]));
-      if (vertical && is_halve) begin
+      if (column_halve) begin
         side_now[13*o +: 13] = line[0] ? value_a - value_b : value_a + value_b;
       end else if (is_halve) begin
         side_now[13*o +: 13] = (o >= 4) ? '0 : (o % 2 == 1) ? value_a - value_b : value_a + value_b;
@@ -550,7 +604,7 @@ module sre_resizer
     .value   (side_issue)
   );
 
-  // Line results are written four cycles after the line's last issue, and
+  // Line results are taken four cycles after the line's last issue, and
   // a line lasts at least four cycles, so one copy of its information serves.
   sre_gated_register #(.WIDTH(217)) u_final (
     .clk     (clk),
@@ -585,19 +639,27 @@ module sre_resizer
   logic signed [17:0] first_shifted  [8];
   logic signed [17:0] second_shifted [8];
 
+  // With t = 2 u + a12 and r the remainder flag, 1 - t - r is
+  // {-u - (a12 & r), a12 == r}, so both forms take one adder each.
   always_comb begin
     for (int x = 0; x < 8; x++) begin
       logic [2:0]         k;
+      logic signed [16:0] upper_accumulator;
+      logic signed [16:0] upper_direct;
       logic signed [16:0] upper;
-      logic signed [17:0] t_shifted;
+      logic signed [16:0] upper_negated;
+      logic               low;
       logic               remainder;
 
       k                 = final_vertical ? final_line : 3'(x);
       first_shifted[x]  = 18'(signed'(accumulator[28*x+12 +: 16]));
-      upper             = 17'(signed'(accumulator[28*x+13 +: 15])) - 17'(signed'(direct_final[12*x +: 12]));
-      t_shifted         = {upper, accumulator[28*x+12]};
+      low               = accumulator[28*x+12];
       remainder         = |accumulator[28*x +: 12];
-      second_shifted[x] = k[0] ? t_shifted : 18'sd1 - t_shifted - 18'(remainder);
+      upper_accumulator = 17'(signed'(accumulator[28*x+13 +: 15]));
+      upper_direct      = 17'(signed'(direct_final[12*x +: 12]));
+      upper             = upper_accumulator - upper_direct;
+      upper_negated     = upper_direct + ~upper_accumulator + 17'(!(low && remainder));
+      second_shifted[x] = k[0] ? {upper, low} : {upper_negated, low == remainder};
     end
   end
 
@@ -616,8 +678,10 @@ module sre_resizer
     return sum[12:1];
   endfunction
 
-  logic clipped;
-  logic two_rows;
+  logic        clipped;
+  logic        two_rows;
+  logic [95:0] result0;
+  logic [95:0] result1;
 
   assign two_rows = (final_op == OP_PAIR) || (final_op == OP_HALVE && final_vertical);
 
@@ -629,39 +693,55 @@ module sre_resizer
 
       case (final_op)
         OP_COPY: begin
-          write_data0[12*x +: 12] = side_final[13*x +: 12];
+          result0[12*x +: 12] = side_final[13*x +: 12];
         end
         OP_HALVE: begin
           if (!final_vertical && x % 2 == 0) begin
-            write_data0[12*x +: 12] = halve_direct(signed'(side_final[13*(x/2) +: 13]));
+            result0[12*x +: 12] = halve_direct(signed'(side_final[13*(x/2) +: 13]));
             clipped = clipped | halve_clips(signed'(side_final[13*(x/2) +: 13]));
           end else begin
-            write_data0[12*x +: 12] = saturate(first_shifted[x]);
+            result0[12*x +: 12] = saturate(first_shifted[x]);
             clipped = clipped | clips(first_shifted[x]);
           end
         end
         default: begin
-          write_data0[12*x +: 12] = second_half ? saturate(second_shifted[x]) : saturate(first_shifted[x]);
+          result0[12*x +: 12] = second_half ? saturate(second_shifted[x]) : saturate(first_shifted[x]);
           clipped = clipped | (second_half ? clips(second_shifted[x]) : clips(first_shifted[x]));
         end
       endcase
 
       if (final_op == OP_HALVE) begin
-        write_data1[12*x +: 12] = halve_direct(signed'(side_final[13*x +: 13]));
+        result1[12*x +: 12] = halve_direct(signed'(side_final[13*x +: 13]));
         clipped = clipped | (final_vertical && halve_clips(signed'(side_final[13*x +: 13])));
       end else begin
-        write_data1[12*x +: 12] = saturate(second_shifted[x]);
+        result1[12*x +: 12] = saturate(second_shifted[x]);
         clipped = clipped | ((final_op == OP_PAIR) && clips(second_shifted[x]));
       end
     end
   end
 
-  assign write_valid0 = last_q[3];
-  assign write_store0 = final_store0;
-  assign write_row0   = final_row0;
-  assign write_valid1 = last_q[3] && two_rows;
-  assign write_store1 = final_store1;
-  assign write_row1   = final_row1;
+  // Results are registered before they fan out to the four stores
+  logic write_clipped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid0  <= 1'b0;
+      write_valid1  <= 1'b0;
+      write_clipped <= 1'b0;
+    end else begin
+      write_valid0  <= last_q[3];
+      write_valid1  <= last_q[3] && two_rows;
+      write_clipped <= last_q[3] && clipped;
+    end
+  end
+
+  sre_gated_register #(.WIDTH(202)) u_write (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (last_q[3]),
+    .data    ({result0, result1, final_store0, final_row0, final_store1, final_row1}),
+    .value   ({write_data0, write_data1, write_store0, write_row0, write_store1, write_row1})
+  );
 
   // Saturation flag, held two cycles for the axil_clk side
   logic [1:0] saturated_q;
@@ -670,7 +750,7 @@ module sre_resizer
     if (!rst_n) begin
       saturated_q <= '0;
     end else begin
-      saturated_q <= {saturated_q[0], write_valid0 & clipped};
+      saturated_q <= {saturated_q[0], write_clipped};
     end
   end
 

@@ -18,9 +18,8 @@ module sre_rotator (
   input  logic [95:0]       write_data1,
 
   // Row read of a slot that holds an intermediate block
-  input  logic              store_read_valid,
-  input  logic [1:0]        store_read_id,
-  input  logic [2:0]        store_read_row,
+  input  logic [2:0]        store_read_slots,
+  input  logic [31:0]       store_read_rows,
   output logic [95:0]       slot_row,
 
   // Blocks to emit, in output order
@@ -69,10 +68,10 @@ module sre_rotator (
   // Slots
   // ==========================================================================
 
-  logic [767:0] slot_rows [3];
-  logic [2:0]   read_row  [3];
-  logic [95:0]  slot_read [3];
-  logic [2:0]   emit_row;
+  logic [767:0] slot_rows         [3];
+  logic [95:0]  slot_read         [3];
+  logic [7:0]   emit_slot_rows    [3];
+  logic [7:0]   emit_slot_columns [3];
 
   for (genvar s = 0; s < 3; s++) begin : g_slot
     logic [7:0]  row_write;
@@ -97,12 +96,20 @@ module sre_rotator (
       .rows      (slot_rows[s])
     );
 
-    // An intermediate slot is never emitted, so its row port is free
-    assign read_row[s]  = (store_read_valid && store_read_id == 2'(s + 1)) ? store_read_row : emit_row;
-    assign slot_read[s] = slot_rows[s][96*read_row[s] +: 96];
+    // An intermediate slot is never emitted, so at most one of the two row
+    // selects of a slot is set
+    always_comb begin
+      slot_read[s] = '0;
+      for (int r = 0; r < 8; r++) begin
+        slot_read[s] = slot_read[s]
+                     | (slot_rows[s][96*r +: 96] & {96{store_read_rows[8*(s+1) + r] || emit_slot_rows[s][r]}});
+      end
+    end
   end
 
-  assign slot_row = slot_read[store_read_id - 2'd1];
+  assign slot_row = (slot_read[0] & {96{store_read_slots[0]}})
+                  | (slot_read[1] & {96{store_read_slots[1]}})
+                  | (slot_read[2] & {96{store_read_slots[2]}});
 
   // ==========================================================================
   // Emission queue
@@ -125,15 +132,52 @@ module sre_rotator (
   assign {head_slot, head_first, head_last, head_rotate, head_plane, head_qout, head_width, head_height}
     = queue_entry[queue_head];
 
-  // A pair of blocks is queued in one cycle, the tile's last flag on the second
+  // Pushes are registered first, since they are decided late in the cycle.
+  // Their slots cannot be complete before the next cycle.
+  logic       push;
+  logic       push_pair;
+  logic [1:0] push_slot;
+  logic [1:0] push_pair_slot;
+  logic       push_first;
+  logic       push_last;
+  logic [1:0] push_rotate;
+  logic [1:0] push_plane;
+  logic [1:0] push_qout;
+  logic [7:0] push_width;
+  logic [7:0] push_height;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push <= 1'b0;
+    end else begin
+      push <= queue_push;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue_entry[queue_tail] <= {queue_slot, queue_first, queue_last & ~queue_pair, queue_rotate,
-                                  queue_plane, queue_qout, queue_width, queue_height};
+      push_pair      <= queue_pair;
+      push_slot      <= queue_slot;
+      push_pair_slot <= queue_pair_slot;
+      push_first     <= queue_first;
+      push_last      <= queue_last;
+      push_rotate    <= queue_rotate;
+      push_plane     <= queue_plane;
+      push_qout      <= queue_qout;
+      push_width     <= queue_width;
+      push_height    <= queue_height;
     end
-    if (queue_push && queue_pair) begin
-      queue_entry[queue_tail + 2'd1] <= {queue_pair_slot, 1'b0, queue_last, queue_rotate,
-                                         queue_plane, queue_qout, queue_width, queue_height};
+  end
+
+  // A pair of blocks is queued in one cycle, the tile's last flag on the second
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_entry[queue_tail] <= {push_slot, push_first, push_last & ~push_pair, push_rotate,
+                                  push_plane, push_qout, push_width, push_height};
+    end
+    if (push && push_pair) begin
+      queue_entry[queue_tail + 2'd1] <= {push_pair_slot, 1'b0, push_last, push_rotate,
+                                         push_plane, push_qout, push_width, push_height};
     end
   end
 
@@ -170,13 +214,13 @@ module sre_rotator (
       emit_index  <= '0;
       emit_slot   <= '0;
     end else begin
-      if (queue_push) begin
-        queue_tail <= queue_tail + (queue_pair ? 2'd2 : 2'd1);
+      if (push) begin
+        queue_tail <= queue_tail + (push_pair ? 2'd2 : 2'd1);
       end
       if (load) begin
         queue_head <= queue_head + 2'd1;
       end
-      queue_count <= queue_count + {1'b0, queue_push & queue_pair, queue_push & ~queue_pair} - {2'd0, load};
+      queue_count <= queue_count + {1'b0, push & push_pair, push & ~push_pair} - {2'd0, load};
 
       if (load) begin
         emit_active <= 1'b1;
@@ -208,26 +252,47 @@ module sre_rotator (
   // Output position and its stored position
   logic [2:0] out_v;
   logic [2:0] out_u;
-  logic [2:0] emit_column;
   logic       negate;
 
-  // The zigzag position is looked up one coefficient ahead, off the read path
+  // The zigzag position and its one-hot row and column selects in the
+  // emitted slot are looked up one coefficient ahead, off the read path. The
+  // selects clear after the last coefficient, so that the slot's rows are
+  // free for store reads.
   logic [5:0] emit_position;
+  logic [5:0] next_position;
+  logic [2:0] next_row;
+  logic [2:0] next_column;
+
+  assign next_position = ZIGZAG[6*(emit_index + 6'd1) +: 6];
+  assign next_row      = emit_transposed ? next_position[2:0] : next_position[5:3];
+  assign next_column   = emit_transposed ? next_position[5:3] : next_position[2:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       emit_position <= '0;
+      for (int n = 0; n < 3; n++) begin
+        emit_slot_rows[n]    <= '0;
+        emit_slot_columns[n] <= '0;
+      end
     end else if (load) begin
       emit_position <= '0;
+      for (int n = 0; n < 3; n++) begin
+        emit_slot_rows[n]    <= {7'd0, head_slot == 2'(n)};
+        emit_slot_columns[n] <= {7'd0, head_slot == 2'(n)};
+      end
     end else if (read_advance) begin
-      emit_position <= ZIGZAG[6*(emit_index + 6'd1) +: 6];
+      emit_position <= next_position;
+      for (int n = 0; n < 3; n++) begin
+        for (int c = 0; c < 8; c++) begin
+          emit_slot_rows[n][c]    <= (emit_slot == 2'(n)) && (emit_index != 6'd63) && (next_row == 3'(c));
+          emit_slot_columns[n][c] <= (emit_slot == 2'(n)) && (emit_index != 6'd63) && (next_column == 3'(c));
+        end
+      end
     end
   end
 
-  assign out_v       = emit_position[5:3];
-  assign out_u       = emit_position[2:0];
-  assign emit_row    = emit_transposed ? out_u : out_v;
-  assign emit_column = emit_transposed ? out_v : out_u;
+  assign out_v = emit_position[5:3];
+  assign out_u = emit_position[2:0];
 
   always_comb begin
     case (block_rotate)
@@ -254,11 +319,22 @@ module sre_rotator (
     end
   end
 
+  logic [11:0] emit_value;
+
+  always_comb begin
+    emit_value = '0;
+    for (int n = 0; n < 3; n++) begin
+      for (int c = 0; c < 8; c++) begin
+        emit_value = emit_value | (slot_read[n][12*c +: 12] & {12{emit_slot_columns[n][c]}});
+      end
+    end
+  end
+
   sre_gated_register #(.WIDTH(41)) u_read (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (read_advance),
-    .data    ({slot_read[emit_slot][12*emit_column +: 12], negate, emit_index,
+    .data    ({emit_value, negate, emit_index,
                block_first && (emit_index == 6'd0), block_last && (emit_index == 6'd63),
                block_plane, block_qout, block_width, block_height}),
     .value   ({read_value, read_negate, read_index, read_tile_first, read_tile_last, read_tile})

@@ -83,9 +83,8 @@ module sre_transform
   logic        return_second;
   logic        return_last;
   logic        return_from_tb;
-  logic        store_read_valid;
-  logic [1:0]  store_read_id;
-  logic [2:0]  store_read_row;
+  logic [2:0]  store_read_slots;
+  logic [31:0] store_read_rows;
   logic        unit_pop;
 
   logic        write_valid0;
@@ -137,9 +136,8 @@ module sre_transform
     .return_second    (return_second),
     .return_last      (return_last),
     .return_from_tb   (return_from_tb),
-    .store_read_valid (store_read_valid),
-    .store_read_id    (store_read_id),
-    .store_read_row   (store_read_row),
+    .store_read_slots (store_read_slots),
+    .store_read_rows  (store_read_rows),
     .unit_pop         (unit_pop),
     .write_valid0     (write_valid0),
     .write_store0     (write_store0),
@@ -188,8 +186,7 @@ module sre_transform
     .return_last      (return_last),
     .return_from_tb   (return_from_tb),
     .tb_row           (drain_row),
-    .store_read_id    (store_read_id),
-    .store_read_row   (store_read_row),
+    .store_read_rows  (store_read_rows[7:0]),
     .slot_row         (slot_row),
     .unit_pop         (unit_pop),
     .emit_active      (emit_active),
@@ -223,9 +220,8 @@ module sre_transform
     .write_store1     (write_store1),
     .write_row1       (write_row1),
     .write_data1      (write_data1),
-    .store_read_valid (store_read_valid),
-    .store_read_id    (store_read_id),
-    .store_read_row   (store_read_row),
+    .store_read_slots (store_read_slots),
+    .store_read_rows  (store_read_rows),
     .slot_row         (slot_row),
     .queue_push       (queue_push),
     .queue_pair       (queue_pair),
