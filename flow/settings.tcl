@@ -171,7 +171,9 @@ set strap_tm1      {2.2 75.6 13.6}
 # Placement
 # ------------------------------------------------------------------------------
 
-set place_density  0.62
+# Packing each unit closer to its macros shortens the long nets that
+# dominated placed timing (runs p04 to p06 in runs/index.rst)
+set place_density  0.74
 
 # ------------------------------------------------------------------------------
 # Scan and spares

@@ -22,6 +22,12 @@ p01    489ccc8  detailed placement,         -9.330    -11,909     -0.273     n/a
 p02    489ccc8  p01 plus setup repair       -2.622    -3,895      n/a        n/a       n/a    2,092,881      placement_timing.rst
 p03    ef024c0  detailed placement with     -1.704    -687        -0.289     n/a       n/a    2,119,016      placement_timing.rst
                 prefix adders and repair
+p04    7b88e9c  detailed placement after    -1.495    -279        -0.287     n/a       n/a    2,153,948      placement_timing.rst
+                RTL timing round 1
+p05    7b88e9c  p04 at placement density    -0.906    -14.3       -0.335     n/a       n/a    not recorded   placement_timing.rst
+                0.74 (was 0.62)
+p06    7b88e9c  p04 at placement density    -0.936    -14.0       -0.344     n/a       n/a    not recorded   placement_timing.rst
+                0.82
 =====  =======  ==========================  ========  ==========  =========  ========  =====  =============  ===============================
 
 The synthesis counts that set ``LANES`` are in first_synthesis.rst.

@@ -73,3 +73,31 @@ One register of the cone (``sum_fraction[9]``) could not be looked up by
 name in the timer, so 14 of the 15 were read. The reading was made by hand
 and is not yet a script of the flow; it has to be repeated on the routed
 database before the base layers are frozen.
+
+RTL round and placement density, runs p04 to p06
+================================================
+
+The stream input, the decoder and the transform were then reworked for
+timing (registered release signals, a one-hot window select in the decoder's
+cycle B, registered one-hot store selects and a write-back stage in the
+resizer). Each unit's author measured its own endpoints near -0.2 ns in
+runs of their own, but the whole chip at commit 7b88e9c (p04) still read
+-1.50 ns, with the worst paths in a resizer lane's operand register and the
+DT1 address. Those paths were long in wire, not in logic: the placer spread
+the 57,000 cells over the free core at a target density of 0.62, so each
+unit lay far from the macro pins it serves.
+
+The same netlist was placed at target densities of 0.74 (p05) and 0.82
+(p06). The following table gives the result.
+
+=====  ========  ========  ==========  =============================
+Run    Density   WNS (ns)  TNS (ns)    Worst endpoint
+=====  ========  ========  ==========  =============================
+p04    0.62      -1.495    -279        resizer lane operand register
+p05    0.74      -0.906    -14.3       DT1 address (decoder cycle B)
+p06    0.82      -0.936    -14.0       DT1 address (decoder cycle B)
+=====  ========  ========  ==========  =============================
+
+The flow now places at 0.74, since 0.82 gained nothing and leaves less room
+for routing. The decoder's recurrence into the DT1 address is the worst path
+left, and its fix is in the RTL.
