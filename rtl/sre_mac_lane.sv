@@ -33,7 +33,9 @@ module sre_mac_lane (
   always_ff @(posedge clk) begin
     partial_low  <= operand_q * coefficient_low;
     partial_high <= operand_q * coefficient_high;
-    product      <= 26'(partial_low) + (26'(partial_high) <<< 6);
   end
+
+  // The sum is registered by the accumulator that takes it
+  assign product = 26'(partial_low) + (26'(partial_high) <<< 6);
 
 endmodule

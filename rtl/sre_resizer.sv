@@ -30,11 +30,8 @@ module sre_resizer
   input  logic [95:0]  slot_row,
   output logic         unit_pop,
 
-  // Emission position, for rows still to be read out of a slot
-  input  logic         emit_active,
-  input  logic [1:0]   emit_slot,
-  input  logic [5:0]   emit_index,
-  input  logic         emit_transposed,
+  // Slot rows still to be emitted
+  input  logic [23:0]  slot_pending,
 
   // Store writes
   output logic         write_valid0,
@@ -55,11 +52,6 @@ module sre_resizer
   localparam logic [1:0] OP_HALVE  = 2'd3;
 
   localparam int UNIT_ENTRIES = 4;
-
-  // Last zigzag index that reads each output row and each output column,
-  // listed from row or column 7 down to 0
-  localparam logic [47:0] ROW_LAST    = {6'd63, 6'd61, 6'd60, 6'd54, 6'd53, 6'd43, 6'd42, 6'd28};
-  localparam logic [47:0] COLUMN_LAST = {6'd63, 6'd62, 6'd58, 6'd57, 6'd49, 6'd48, 6'd36, 6'd35};
 
   // ==========================================================================
   // Intermediate store
@@ -269,17 +261,17 @@ module sre_resizer
   assign row1   = column_halve ? {line[1:0], 1'b0} : line_row;
   assign store1 = is_pair ? dest1 : dest0;
 
-  logic [5:0] row0_last;
-  logic [5:0] row1_last;
-  logic       row0_free;
-  logic       row1_free;
+  logic [7:0] pending0;
+  logic [7:0] pending1;
   logic       hazard_free;
 
-  assign row0_last   = emit_transposed ? COLUMN_LAST[6*row0 +: 6] : ROW_LAST[6*row0 +: 6];
-  assign row1_last   = emit_transposed ? COLUMN_LAST[6*row1 +: 6] : ROW_LAST[6*row1 +: 6];
-  assign row0_free   = (dest0 == 2'd0) || !emit_active || (emit_slot != dest0 - 2'd1) || (emit_index > row0_last);
-  assign row1_free   = (store1 == 2'd0) || !emit_active || (emit_slot != store1 - 2'd1) || (emit_index > row1_last);
-  assign hazard_free = row0_free && row1_free;
+  assign pending0    = {slot_pending[23:16] & {8{dest0 == 2'd3}}}
+                     | {slot_pending[15:8] & {8{dest0 == 2'd2}}}
+                     | {slot_pending[7:0] & {8{dest0 == 2'd1}}};
+  assign pending1    = {slot_pending[23:16] & {8{store1 == 2'd3}}}
+                     | {slot_pending[15:8] & {8{store1 == 2'd2}}}
+                     | {slot_pending[7:0] & {8{store1 == 2'd1}}};
+  assign hazard_free = !pending0[row0] && !pending1[row1];
 
   // Lane positions; a column line's lane reaches the next unit when its
   // product index passes a multiple of 8
@@ -359,6 +351,48 @@ module sre_resizer
   // Operands
   // ==========================================================================
 
+  // Each lane's column and input form are registered with the product base,
+  // so that the row multiplexers are driven straight from flops. The next
+  // pass's fields take effect where the base returns to 0 for a new pass.
+  function automatic logic [4:0] operand_select(input logic [6:0] base, input int lane,
+                                                input logic select_vertical, input logic select_halve);
+    logic [6:0] product_index;
+    logic [2:0] index;
+    logic       odd_input;
+
+    product_index = base + 7'(lane);
+    if (select_vertical) begin
+      index = product_index[2:0];
+    end else if (select_halve) begin
+      index = product_index[4:2];
+    end else begin
+      index = {product_index[4:3], 1'b1};
+    end
+    odd_input = select_vertical ? product_index[3] : index[0];
+    return {select_halve, odd_input, index};
+  endfunction
+
+  logic [16:0] descriptor_next;
+  logic        next_vertical;
+  logic        next_halve;
+  logic [4:0]  operand_mode [LANES];
+
+  assign descriptor_next = spare_valid ? descriptor_spare : descriptor_in;
+  assign next_vertical   = descriptor_next[14];
+  assign next_halve      = descriptor_next[7];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (!head_valid || (issue && line_end && line == last_line)) begin
+        operand_mode[l] <= operand_select(7'd0, l, next_vertical, next_halve);
+      end else if (issue && line_end) begin
+        operand_mode[l] <= operand_select(7'd0, l, vertical, is_halve);
+      end else if (issue) begin
+        operand_mode[l] <= operand_select(operand_base + 7'(LANES), l, vertical, is_halve);
+      end
+    end
+  end
+
   // Product p of a row line that doubles pairs output k = p mod 8 with input
   // 2 (p / 8) + 1, and of one that halves, output 2 (p mod 4) + 1 with input
   // p / 4. A column line takes column p mod 8 of unit p / 8.
@@ -370,6 +404,7 @@ module sre_resizer
       logic [6:0]         product_index;
       logic [2:0]         index;
       logic               odd_input;
+      logic               halve_input;
       logic signed [12:0] value_a;
       logic signed [12:0] value_b;
       logic [2:0]         k;
@@ -377,24 +412,16 @@ module sre_resizer
       logic [1:0]         m;
       logic [2:0]         j;
 
-      product_index = operand_base + 7'(l);
-
-      if (vertical) begin
-        index = product_index[2:0];
-      end else if (is_halve) begin
-        index = product_index[4:2];
-      end else begin
-        index = {product_index[4:3], 1'b1};
-      end
+      product_index                  = operand_base + 7'(l);
+      {halve_input, odd_input, index} = operand_mode[l];
 
       // The column is picked before the unit, so that the unit select drives
       // only 12 bits a lane
       value_a   = 13'(signed'(lane_next[l] ? next_first[12*index +: 12] : head_first[12*index +: 12]));
       value_b   = 13'(signed'(lane_next[l] ? next_second[12*index +: 12] : head_second[12*index +: 12]));
-      odd_input = vertical ? product_index[3] : index[0];
 
       // Halving multiplies d = x1 - (-1)^j x2
-      if (!is_halve) begin
+      if (!halve_input) begin
         lane_operand[l] = value_a;
       end else if (odd_input) begin
         lane_operand[l] = value_a + value_b;
@@ -415,7 +442,8 @@ module sre_resizer
   // ==========================================================================
 
   // The lanes carry no valid flags, since the accumulator selects below follow
-  // each lane's issues
+  // each lane's issues. A lane's product is registered only after the
+  // accumulator selects.
   logic signed [25:0] product [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -430,9 +458,9 @@ module sre_resizer
   // Line tags aligned with the lanes
   logic [2:0]      first_q;
   logic [3:0]      last_q;
-  logic [1:0][2:0] cycle_q;
-  logic [1:0]      row_halve_q;
-  logic [1:0]      lane_issue_q [LANES];
+  logic [2:0]      cycle_q;
+  logic            row_halve_q;
+  logic            lane_issue_q [LANES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -443,7 +471,7 @@ module sre_resizer
         last_q[n] <= 1'b0;
       end
       for (int l = 0; l < LANES; l++) begin
-        lane_issue_q[l] <= '0;
+        lane_issue_q[l] <= 1'b0;
       end
     end else begin
       first_q[0] <= issue && line_start;
@@ -455,17 +483,14 @@ module sre_resizer
         last_q[n] <= last_q[n-1];
       end
       for (int l = 0; l < LANES; l++) begin
-        lane_issue_q[l][0] <= issue && lane_active[l];
-        lane_issue_q[l][1] <= lane_issue_q[l][0];
+        lane_issue_q[l] <= issue && lane_active[l];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    cycle_q[0]     <= line_cycle[2:0];
-    cycle_q[1]     <= cycle_q[0];
-    row_halve_q[0] <= is_halve && !vertical;
-    row_halve_q[1] <= row_halve_q[0];
+    cycle_q     <= line_cycle[2:0];
+    row_halve_q <= is_halve && !vertical;
   end
 
   // ==========================================================================
@@ -474,28 +499,35 @@ module sre_resizer
 
   // Doubling adds input 2k to output k at weight 4096 without a product, so
   // that term and the rounding constant are the accumulators' start values.
+  // Lines without the term clear it after the register, so that the pass
+  // fields do not gate all 96 bits.
   logic [95:0] direct_now;
+  logic        direct_clear;
   logic [95:0] direct_q;
+  logic        direct_clear_q;
+  logic [95:0] direct_value;
 
   always_comb begin
     for (int x = 0; x < 8; x++) begin
-      if (is_copy || is_halve) begin
-        direct_now[12*x +: 12] = '0;
-      end else if (vertical) begin
-        direct_now[12*x +: 12] = (line < 3'd4) ? head_second[12*x +: 12] : '0;
+      if (vertical) begin
+        direct_now[12*x +: 12] = head_second[12*x +: 12];
       end else begin
         direct_now[12*x +: 12] = (x < 4) ? head_first[24*(x%4) +: 12] : '0;
       end
     end
   end
 
-  sre_gated_register #(.WIDTH(96)) u_direct (
+  assign direct_clear = is_copy || is_halve || (vertical && line >= 3'd4);
+
+  sre_gated_register #(.WIDTH(97)) u_direct (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (issue && line_start),
-    .data    (direct_now),
-    .value   (direct_q)
+    .data    ({direct_clear, direct_now}),
+    .value   ({direct_clear_q, direct_q})
   );
+
+  assign direct_value = direct_q & {96{!direct_clear_q}};
 
   // ==========================================================================
   // Accumulators
@@ -504,41 +536,38 @@ module sre_resizer
   // Product p of a line goes to position p mod 8, so a cycle gives each
   // position at most one product. An odd halving output 2m + 1 collects
   // positions m and m + 4.
-  // The lane of each accumulator is decoded a cycle ahead, with the products
-  // still in the lanes. An odd halving output takes lane select a for
-  // position m and select b for position m + 4.
+  // The lane of each accumulator is decoded while the lanes hold their
+  // partial products, and each accumulator registers its selected product.
+  // An odd halving output takes lane select a for position m and select b
+  // for position m + 4. With at most four lanes, the two positions never
+  // take products in the same cycle, so select a serves both.
   logic [223:0]     accumulator;
   logic [LANES-1:0] select_a [8];
   logic [LANES-1:0] select_b [8];
+  logic [25:0]      addend_a [8];
+  logic [25:0]      addend_b [8];
 
   always_ff @(posedge clk) begin
     for (int x = 0; x < 8; x++) begin
       for (int l = 0; l < LANES; l++) begin
         logic [2:0] position;
-        position = 3'(cycle_q[1] * LANES + l);
-        if (row_halve_q[1]) begin
-          select_a[x][l] <= lane_issue_q[l][1] && (x % 2 == 1) && (position == 3'(x / 2));
-          select_b[x][l] <= lane_issue_q[l][1] && (x % 2 == 1) && (position == 3'(x / 2 + 4));
+        position = 3'(cycle_q * LANES + l);
+        if (row_halve_q) begin
+          select_a[x][l] <= lane_issue_q[l] && (x % 2 == 1)
+                            && (position == 3'(x / 2) || (LANES <= 4 && position == 3'(x / 2 + 4)));
+          select_b[x][l] <= lane_issue_q[l] && (x % 2 == 1) && LANES > 4 && (position == 3'(x / 2 + 4));
         end else begin
-          select_a[x][l] <= lane_issue_q[l][1] && (position == 3'(x));
+          select_a[x][l] <= lane_issue_q[l] && (position == 3'(x));
           select_b[x][l] <= 1'b0;
         end
       end
     end
   end
 
-  // With at most four lanes, positions m and m + 4 never take products in
-  // the same cycle, so the two selects are merged without an adder. The
-  // line's first sum has its own adder, so that the wide first-cycle select
-  // comes after the adders rather than before them.
   always_ff @(posedge clk) begin
     for (int x = 0; x < 8; x++) begin
-      logic signed [27:0] start;
-      logic signed [27:0] addend;
-      logic [25:0]        product_a;
-      logic [25:0]        product_b;
-
-      start = 28'(signed'({direct_q[12*x +: 12], 12'h800}));
+      logic [25:0] product_a;
+      logic [25:0] product_b;
 
       product_a = '0;
       product_b = '0;
@@ -546,11 +575,24 @@ module sre_resizer
         product_a = product_a | (product[l] & {26{select_a[x][l]}});
         product_b = product_b | (product[l] & {26{select_b[x][l]}});
       end
+      addend_a[x] <= product_a;
+      addend_b[x] <= product_b;
+    end
+  end
+
+  // The line's first sum has its own adder, so that the wide first-cycle
+  // select comes after the adders rather than before them.
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 8; x++) begin
+      logic signed [27:0] start;
+      logic signed [27:0] addend;
+
+      start = 28'(signed'({direct_value[12*x +: 12], 12'h800}));
 
       if (LANES > 4) begin
-        addend = 28'(signed'(product_a)) + 28'(signed'(product_b));
+        addend = 28'(signed'(addend_a[x])) + 28'(signed'(addend_b[x]));
       end else begin
-        addend = 28'(signed'(product_a | product_b));
+        addend = 28'(signed'(addend_a[x]));
       end
 
       accumulator[28*x +: 28] <= first_q[2] ? start + addend : signed'(accumulator[28*x +: 28]) + addend;
@@ -562,57 +604,105 @@ module sre_resizer
   // ==========================================================================
 
   // Copies take the row itself, and halving takes x1 + (-1)^m x2 for its even
-  // outputs, from the unit of a row line or from unit m of a column line
+  // outputs, from the unit of a row line or from unit m of a column line. The
+  // unit's rows are captured first and summed in the following stage.
   logic         side_here;
-  logic [103:0] side_now;
-  logic [103:0] side_issue;
+  logic [95:0]  side_first;
+  logic [95:0]  side_second;
+  logic         side_column_halve;
+  logic         side_halve;
+  logic         side_odd_line;
+  logic [103:0] side_sum;
   logic [103:0] side_final;
 
   assign side_here = column_halve ? (unit_index == line) : (unit_index == 3'd0);
+
+  sre_gated_register #(.WIDTH(195)) u_side (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (issue && side_here),
+    .data    ({head_first, head_second, column_halve, is_halve, line[0]}),
+    .value   ({side_first, side_second, side_column_halve, side_halve, side_odd_line})
+  );
 
   always_comb begin
     for (int o = 0; o < 8; o++) begin
       logic signed [12:0] value_a;
       logic signed [12:0] value_b;
-      value_a = 13'(signed'(head_first[12*o +: 12]));
-      value_b = 13'(signed'(head_second[12*o +: 12]));
-      if (column_halve) begin
-        side_now[13*o +: 13] = line[0] ? value_a - value_b : value_a + value_b;
-      end else if (is_halve) begin
-        side_now[13*o +: 13] = (o >= 4) ? '0 : (o % 2 == 1) ? value_a - value_b : value_a + value_b;
+      value_a = 13'(signed'(side_first[12*o +: 12]));
+      value_b = 13'(signed'(side_second[12*o +: 12]));
+      if (side_column_halve) begin
+        side_sum[13*o +: 13] = side_odd_line ? value_a - value_b : value_a + value_b;
+      end else if (side_halve) begin
+        side_sum[13*o +: 13] = (o >= 4) ? '0 : (o % 2 == 1) ? value_a - value_b : value_a + value_b;
       end else begin
-        side_now[13*o +: 13] = value_a;
+        side_sum[13*o +: 13] = value_a;
       end
     end
   end
 
+  // The side sum is taken a cycle after the line's last issue, when the side
+  // rows of the line are in place. The next line's rows replace them no
+  // earlier than the cycle after.
+  sre_gated_register #(.WIDTH(104)) u_side_sum (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (last_q[0]),
+    .data    (side_sum),
+    .value   (side_final)
+  );
+
+  // Result selects of each output position, decoded at the line's last issue
+  localparam logic [1:0] SELECT_FIRST  = 2'd0;
+  localparam logic [1:0] SELECT_SECOND = 2'd1;
+  localparam logic [1:0] SELECT_COPY   = 2'd2;
+  localparam logic [1:0] SELECT_HALVE  = 2'd3;
+
+  logic [15:0] line_select0;
+  logic [7:0]  line_halve1;
+  logic [7:0]  line_clip1;
+  logic [7:0]  line_odd_k;
+  logic        line_two_rows;
+
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      if (op == OP_COPY) begin
+        line_select0[2*x +: 2] = SELECT_COPY;
+      end else if (op == OP_HALVE && !vertical && x % 2 == 0) begin
+        line_select0[2*x +: 2] = SELECT_HALVE;
+      end else if (op == OP_DOUBLE && half) begin
+        line_select0[2*x +: 2] = SELECT_SECOND;
+      end else begin
+        line_select0[2*x +: 2] = SELECT_FIRST;
+      end
+      line_halve1[x] = (op == OP_HALVE);
+      line_clip1[x]  = (op == OP_HALVE) ? vertical : (op == OP_PAIR);
+      line_odd_k[x]  = vertical ? line[0] : (x % 2 == 1);
+    end
+  end
+
+  assign line_two_rows = (op == OP_PAIR) || (op == OP_HALVE && vertical);
+
   logic [95:0] direct_final;
-  logic [1:0]  final_op;
-  logic        final_vertical;
-  logic        final_half;
-  logic [2:0]  final_line;
+  logic [15:0] final_select0;
+  logic [7:0]  final_halve1;
+  logic [7:0]  final_clip1;
+  logic [7:0]  final_odd_k;
+  logic        two_rows;
   logic [1:0]  final_store0;
   logic [1:0]  final_store1;
   logic [2:0]  final_row0;
   logic [2:0]  final_row1;
 
-  sre_gated_register #(.WIDTH(104)) u_side (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (issue && side_here),
-    .data    (side_now),
-    .value   (side_issue)
-  );
-
   // Line results are taken four cycles after the line's last issue, and
   // a line lasts at least four cycles, so one copy of its information serves.
-  sre_gated_register #(.WIDTH(217)) u_final (
+  sre_gated_register #(.WIDTH(147)) u_final (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (issue && line_end),
-    .data    ({side_here ? side_now : side_issue, direct_q, op, vertical, half, line,
+    .data    ({direct_value, line_select0, line_halve1, line_clip1, line_odd_k, line_two_rows,
                dest0, store1, row0, row1}),
-    .value   ({side_final, direct_final, final_op, final_vertical, final_half, final_line,
+    .value   ({direct_final, final_select0, final_halve1, final_clip1, final_odd_k, two_rows,
                final_store0, final_store1, final_row0, final_row1})
   );
 
@@ -643,7 +733,6 @@ module sre_resizer
   // {-u - (a12 & r), a12 == r}, so both forms take one adder each.
   always_comb begin
     for (int x = 0; x < 8; x++) begin
-      logic [2:0]         k;
       logic signed [16:0] upper_accumulator;
       logic signed [16:0] upper_direct;
       logic signed [16:0] upper;
@@ -651,7 +740,6 @@ module sre_resizer
       logic               low;
       logic               remainder;
 
-      k                 = final_vertical ? final_line : 3'(x);
       first_shifted[x]  = 18'(signed'(accumulator[28*x+12 +: 16]));
       low               = accumulator[28*x+12];
       remainder         = |accumulator[28*x +: 12];
@@ -659,7 +747,7 @@ module sre_resizer
       upper_direct      = 17'(signed'(direct_final[12*x +: 12]));
       upper             = upper_accumulator - upper_direct;
       upper_negated     = upper_direct + ~upper_accumulator + 17'(!(low && remainder));
-      second_shifted[x] = k[0] ? {upper, low} : {upper_negated, low == remainder};
+      second_shifted[x] = final_odd_k[x] ? {upper, low} : {upper_negated, low == remainder};
     end
   end
 
@@ -679,43 +767,36 @@ module sre_resizer
   endfunction
 
   logic        clipped;
-  logic        two_rows;
   logic [95:0] result0;
   logic [95:0] result1;
-
-  assign two_rows = (final_op == OP_PAIR) || (final_op == OP_HALVE && final_vertical);
 
   always_comb begin
     clipped = 1'b0;
     for (int x = 0; x < 8; x++) begin
-      logic second_half;
-      second_half = (final_op == OP_DOUBLE) && final_half;
-
-      case (final_op)
-        OP_COPY: begin
+      case (final_select0[2*x +: 2])
+        SELECT_COPY: begin
           result0[12*x +: 12] = side_final[13*x +: 12];
         end
-        OP_HALVE: begin
-          if (!final_vertical && x % 2 == 0) begin
-            result0[12*x +: 12] = halve_direct(signed'(side_final[13*(x/2) +: 13]));
-            clipped = clipped | halve_clips(signed'(side_final[13*(x/2) +: 13]));
-          end else begin
-            result0[12*x +: 12] = saturate(first_shifted[x]);
-            clipped = clipped | clips(first_shifted[x]);
-          end
+        SELECT_HALVE: begin
+          result0[12*x +: 12] = halve_direct(signed'(side_final[13*(x/2) +: 13]));
+          clipped = clipped | halve_clips(signed'(side_final[13*(x/2) +: 13]));
+        end
+        SELECT_SECOND: begin
+          result0[12*x +: 12] = saturate(second_shifted[x]);
+          clipped = clipped | clips(second_shifted[x]);
         end
         default: begin
-          result0[12*x +: 12] = second_half ? saturate(second_shifted[x]) : saturate(first_shifted[x]);
-          clipped = clipped | (second_half ? clips(second_shifted[x]) : clips(first_shifted[x]));
+          result0[12*x +: 12] = saturate(first_shifted[x]);
+          clipped = clipped | clips(first_shifted[x]);
         end
       endcase
 
-      if (final_op == OP_HALVE) begin
+      if (final_halve1[x]) begin
         result1[12*x +: 12] = halve_direct(signed'(side_final[13*x +: 13]));
-        clipped = clipped | (final_vertical && halve_clips(signed'(side_final[13*x +: 13])));
+        clipped = clipped | (final_clip1[x] && halve_clips(signed'(side_final[13*x +: 13])));
       end else begin
         result1[12*x +: 12] = saturate(second_shifted[x]);
-        clipped = clipped | ((final_op == OP_PAIR) && clips(second_shifted[x]));
+        clipped = clipped | (final_clip1[x] && clips(second_shifted[x]));
       end
     end
   end

@@ -40,8 +40,7 @@ module sre_rotator (
   output logic [1:0]        emit_start_slot,
   output logic              emit_active,
   output logic [1:0]        emit_slot,
-  output logic [5:0]        emit_index,
-  output logic              emit_transposed,
+  output logic [23:0]       slot_pending,
 
   // Coefficient stream
   output logic              coef_valid,
@@ -63,6 +62,11 @@ module sre_rotator (
     6'd28, 6'd21, 6'd14, 6'd7, 6'd6, 6'd13, 6'd20, 6'd27, 6'd34, 6'd41, 6'd48, 6'd40, 6'd33, 6'd26, 6'd19, 6'd12,
     6'd5, 6'd4, 6'd11, 6'd18, 6'd25, 6'd32, 6'd24, 6'd17, 6'd10, 6'd3, 6'd2, 6'd9, 6'd16, 6'd8, 6'd1, 6'd0
   };
+
+  // Last zigzag index that reads each output row and each output column,
+  // listed from row or column 7 down to 0
+  localparam logic [47:0] ROW_LAST    = {6'd63, 6'd61, 6'd60, 6'd54, 6'd53, 6'd43, 6'd42, 6'd28};
+  localparam logic [47:0] COLUMN_LAST = {6'd63, 6'd62, 6'd58, 6'd57, 6'd49, 6'd48, 6'd36, 6'd35};
 
   // ==========================================================================
   // Slots
@@ -193,6 +197,8 @@ module sre_rotator (
   logic [7:0]  block_width;
   logic [7:0]  block_height;
 
+  logic [5:0]  emit_index;
+  logic        emit_transposed;
   logic        read_valid;
   logic        read_advance;
   logic        output_advance;
@@ -248,6 +254,26 @@ module sre_rotator (
   end
 
   assign emit_transposed = block_rotate[0];
+
+  // Rows still to be emitted, per slot. A row is released a cycle after the
+  // emission passes its last index, which only delays a store write that
+  // waits for it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_pending <= '0;
+    end else begin
+      for (int n = 0; n < 3; n++) begin
+        for (int r = 0; r < 8; r++) begin
+          if (load && head_slot == 2'(n)) begin
+            slot_pending[8*n + r] <= 1'b1;
+          end else if (!emit_active || emit_slot != 2'(n)
+                       || emit_index > (emit_transposed ? COLUMN_LAST[6*r +: 6] : ROW_LAST[6*r +: 6])) begin
+            slot_pending[8*n + r] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
 
   // Output position and its stored position
   logic [2:0] out_v;
@@ -319,26 +345,32 @@ module sre_rotator (
     end
   end
 
-  logic [11:0] emit_value;
+  // Each slot's coefficient is captured on its own, close to the slot, and
+  // the three are merged in the output stage
+  logic [35:0] emit_value;
+  logic [35:0] read_slot_value;
 
   always_comb begin
     emit_value = '0;
     for (int n = 0; n < 3; n++) begin
       for (int c = 0; c < 8; c++) begin
-        emit_value = emit_value | (slot_read[n][12*c +: 12] & {12{emit_slot_columns[n][c]}});
+        emit_value[12*n +: 12] = emit_value[12*n +: 12]
+                               | (slot_read[n][12*c +: 12] & {12{emit_slot_columns[n][c]}});
       end
     end
   end
 
-  sre_gated_register #(.WIDTH(41)) u_read (
+  sre_gated_register #(.WIDTH(65)) u_read (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (read_advance),
     .data    ({emit_value, negate, emit_index,
                block_first && (emit_index == 6'd0), block_last && (emit_index == 6'd63),
                block_plane, block_qout, block_width, block_height}),
-    .value   ({read_value, read_negate, read_index, read_tile_first, read_tile_last, read_tile})
+    .value   ({read_slot_value, read_negate, read_index, read_tile_first, read_tile_last, read_tile})
   );
+
+  assign read_value = read_slot_value[11:0] | read_slot_value[23:12] | read_slot_value[35:24];
 
   // Output stage. A sign flip of -2048 gives 2047, since 2048 does not fit.
   always_ff @(posedge clk or negedge rst_n) begin

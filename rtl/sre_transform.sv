@@ -113,8 +113,7 @@ module sre_transform
   logic [1:0]  emit_start_slot;
   logic        emit_active;
   logic [1:0]  emit_slot;
-  logic [5:0]  emit_index;
-  logic        emit_transposed;
+  logic [23:0] slot_pending;
 
   sre_read_seq u_read_seq (
     .clk              (clk),
@@ -189,10 +188,7 @@ module sre_transform
     .store_read_rows  (store_read_rows[7:0]),
     .slot_row         (slot_row),
     .unit_pop         (unit_pop),
-    .emit_active      (emit_active),
-    .emit_slot        (emit_slot),
-    .emit_index       (emit_index),
-    .emit_transposed  (emit_transposed),
+    .slot_pending     (slot_pending),
     .write_valid0     (write_valid0),
     .write_store0     (write_store0),
     .write_row0       (write_row0),
@@ -239,8 +235,7 @@ module sre_transform
     .emit_start_slot  (emit_start_slot),
     .emit_active      (emit_active),
     .emit_slot        (emit_slot),
-    .emit_index       (emit_index),
-    .emit_transposed  (emit_transposed),
+    .slot_pending     (slot_pending),
     .coef_valid       (coef_valid),
     .coef_ready       (coef_ready),
     .coef_value       (coef_value),
