@@ -164,7 +164,8 @@ module sre_huff_dec
                       || (short_from_dt1 && dt1_read_data[15:12] == 4'(i));
     end
     for (int i = 0; i < 12; i++) begin
-      size_hot[i] = entry_from_dt1 ? dt1_read_data[3:0] == 4'(i) : dt0_read_data[3:0] == 4'(i);
+      size_hot[i] = (short_from_dt0 && dt0_read_data[3:0] == 4'(i))
+                    || (entry_from_dt1 && dt1_read_data[3:0] == 4'(i));
     end
   end
 
@@ -204,16 +205,8 @@ module sre_huff_dec
   assign tile_end  = block_end && block == 6'd63;
   assign next_dc   = block_end;
 
-  // Canonical compare of the next window
-  logic        ac_first;
-  logic        ac_no_code;
-  logic [4:0]  ac_length;
-  logic [16:1] ac_select;
+  // Canonical compare of the next window, for the table address only
   logic [8:0]  ac_address;
-  logic        dc_first;
-  logic        dc_no_code;
-  logic [4:0]  dc_length;
-  logic [16:1] dc_select;
   logic [8:0]  dc_address;
 
   sre_huff_match #(
@@ -221,10 +214,10 @@ module sre_huff_dec
   ) u_ac_match (
     .window        (window),
     .limits        (limit[7:0]),
-    .first_level   (ac_first),
-    .no_code       (ac_no_code),
-    .long_length   (ac_length),
-    .long_select   (ac_select),
+    .first_level   (),
+    .no_code       (),
+    .long_length   (),
+    .long_select   (),
     .table_address (ac_address)
   );
 
@@ -233,12 +226,54 @@ module sre_huff_dec
   ) u_dc_match (
     .window        (window),
     .limits        (limit[16:8]),
+    .first_level   (),
+    .no_code       (),
+    .long_length   (),
+    .long_select   (),
+    .table_address (dc_address)
+  );
+
+  // Long-code state of the next symbol, compared again in cycle A from a
+  // registered window, so that cycle B ends at the table address
+  logic [15:0] held_window;
+  logic        ac_first;
+  logic        ac_no_code;
+  logic [4:0]  ac_length;
+  logic [16:1] ac_select;
+  logic        dc_first;
+  logic        dc_no_code;
+  logic [4:0]  dc_length;
+  logic [16:1] dc_select;
+
+  sre_huff_match #(
+    .FIRST_LENGTH (9)
+  ) u_ac_held_match (
+    .window        (held_window),
+    .limits        (limit[7:0]),
+    .first_level   (ac_first),
+    .no_code       (ac_no_code),
+    .long_length   (ac_length),
+    .long_select   (ac_select),
+    .table_address ()
+  );
+
+  sre_huff_match #(
+    .FIRST_LENGTH (8)
+  ) u_dc_held_match (
+    .window        (held_window),
+    .limits        (limit[16:8]),
     .first_level   (dc_first),
     .no_code       (dc_no_code),
     .long_length   (dc_length),
     .long_select   (dc_select),
-    .table_address (dc_address)
+    .table_address ()
   );
+
+  always_ff @(posedge clk) begin
+    if (go) begin
+      held_window <= window;
+    end
+  end
 
   // Next table address
   logic switch_now;
@@ -472,16 +507,17 @@ module sre_huff_dec
         block          <= '0;
       end else if (go) begin
         symbol_dc      <= next_dc;
-        symbol_long    <= next_dc ? !dc_first : !ac_first;
-        long_length    <= next_dc ? dc_length : ac_length;
-        long_select    <= next_dc ? dc_select : ac_select;
-        symbol_no_code <= next_dc ? dc_no_code : ac_no_code;
-        entry_from_dt1 <= next_dc || !ac_first;
-        short_from_dt0 <= !next_dc && ac_first;
-        short_from_dt1 <= next_dc && dc_first;
         first_symbol   <= 1'b0;
         position       <= symbol_dc ? 7'd1 : position + {3'b000, run} + 7'd1;
         block          <= block + 6'(block_end);
+      end else if (state == READ && !switch_pending) begin
+        symbol_long    <= symbol_dc ? !dc_first : !ac_first;
+        long_length    <= symbol_dc ? dc_length : ac_length;
+        long_select    <= symbol_dc ? dc_select : ac_select;
+        symbol_no_code <= symbol_dc ? dc_no_code : ac_no_code;
+        entry_from_dt1 <= symbol_dc || !ac_first;
+        short_from_dt0 <= !symbol_dc && ac_first;
+        short_from_dt1 <= symbol_dc && dc_first;
       end
       if (state == READ) begin
         end_run <= 6'd63 - position[5:0];
