@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile        Cloudberry-SRE physical flow up to placement
+# Makefile        Cloudberry-SRE physical flow from RTL to GDS
 # ==============================================================================
 
 FLOW_BUILD ?= build/flow
@@ -15,7 +15,8 @@ SDC        := constraints/sre_func.sdc constraints/sre_shift.sdc
 export FLOW_BUILD RTL_FILES THREADS
 
 .SECONDARY:
-.PHONY: image ci all synth floorplan macros pins pdn global_place spares scan place ci-flow check clean FORCE
+.PHONY: image ci all synth floorplan macros pins pdn global_place spares scan place \
+        cts post_cts global_route route fill final ci-flow check clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -25,7 +26,8 @@ all: place
 # Each stage reads the checkpoint of the one before. Its inputs are hashed into
 # a stamp that is rewritten only when they change, so a stage reruns on a
 # change of content and not of time.
-STAGES := floorplan macros pins pdn global_place spares scan detail_place
+STAGES := floorplan macros pins pdn global_place spares scan detail_place \
+          cts post_cts global_route detail_route antenna fill final
 
 previous_floorplan    := synth/sre.v
 previous_macros       := floorplan/sre.odb
@@ -35,10 +37,24 @@ previous_global_place := pdn/sre.odb
 previous_spares       := global_place/sre.odb
 previous_scan         := spares/sre.odb
 previous_detail_place := scan/sre.odb
+previous_cts          := detail_place/sre.odb
+previous_post_cts     := cts/sre.odb
+previous_global_route := post_cts/sre.odb
+previous_detail_route := global_route/sre.odb
+previous_antenna      := detail_route/sre.odb
+previous_fill         := antenna/sre.odb
+previous_final        := fill/sre.odb
 
 timed_floorplan       := $(SDC)
 timed_global_place    := $(SDC)
 timed_detail_place    := $(SDC)
+timed_cts             := $(SDC)
+timed_post_cts        := $(SDC)
+timed_global_route    := $(SDC)
+
+sourced_cts           := scripts/clock_report.tcl
+sourced_post_cts      := scripts/clock_report.tcl
+sourced_final         := scripts/def_to_gds.py
 
 define stamp
 	@mkdir -p $(@D)
@@ -54,7 +70,7 @@ $(FLOW_BUILD)/synth/sre.v: $(FLOW_BUILD)/synth/inputs.sha
 
 define stage_stamp
 $(FLOW_BUILD)/$(1)/inputs.sha: $(FLOW_BUILD)/$(previous_$(1)) FORCE
-	$$(call stamp,$(FLOW_BUILD)/$(previous_$(1)) flow/$(1).tcl $(timed_$(1)))
+	$$(call stamp,$(FLOW_BUILD)/$(previous_$(1)) flow/$(1).tcl $(timed_$(1)) $(sourced_$(1)))
 endef
 $(foreach stage,$(STAGES),$(eval $(call stage_stamp,$(stage))))
 
@@ -70,6 +86,12 @@ global_place: $(FLOW_BUILD)/global_place/sre.odb
 spares:       $(FLOW_BUILD)/spares/sre.odb
 scan:         $(FLOW_BUILD)/scan/sre.odb
 place:        $(FLOW_BUILD)/detail_place/sre.odb
+cts:          $(FLOW_BUILD)/cts/sre.odb
+post_cts:     $(FLOW_BUILD)/post_cts/sre.odb
+global_route: $(FLOW_BUILD)/global_route/sre.odb
+route:        $(FLOW_BUILD)/antenna/sre.odb
+fill:         $(FLOW_BUILD)/fill/sre.odb
+final:        $(FLOW_BUILD)/final/sre.odb
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -1,0 +1,32 @@
+# ==============================================================================
+# antenna.tcl        Antenna repair on the routed block
+# ==============================================================================
+
+source flow/settings.tcl
+set_thread_count $threads
+set out $build/antenna
+file mkdir $out
+
+read_db $build/detail_route/$design.odb
+
+lassign $signal_layers bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-$top_layer
+
+# Detailed routes differ from the global ones that the first repair saw, so
+# each round adds diodes and routes the changed nets again
+for {set round 0} {$round < 3} {incr round} {
+  if {[check_antennas -report_file $out/antenna_$round.rpt] == 0} {
+    break
+  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_route \
+    -droute_end_iter      64 \
+    -output_drc           $out/drc.rpt \
+    -verbose              1
+}
+
+check_antennas -report_file $out/antenna.rpt
+set markers [expr {[file exists $out/drc.rpt] ? [llength [regexp -all -inline -line {^violation type} [exec cat $out/drc.rpt]]] : 0}]
+puts "router violations $markers"
+
+write_db $out/$design.odb

@@ -1,0 +1,52 @@
+# ==============================================================================
+# global_route.tcl        Global routing and antenna repair
+# ==============================================================================
+
+source flow/settings.tcl
+set_thread_count $threads
+set out $build/global_route
+file mkdir $out
+
+read_db $build/post_cts/$design.odb
+load_timing
+set ::clock_tree_built 1
+read_sdc constraints/sre_func.sdc
+set_propagated_clock [all_clocks]
+
+# Metal2 and Metal3 hold most pin access, so they keep more spare capacity.
+# With 0.65 and 0.5 there the router did not clear overflow in 45 rounds.
+lassign $signal_layers bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-$top_layer
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
+# ------------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------------
+
+global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+global_connect
+check_antennas -report_file $out/antenna.rpt
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $out/timing.rpt
+report_tns -digits 3 >> $out/timing.rpt
+report_worst_slack -min -digits 3 >> $out/timing.rpt
+report_tns -min -digits 3 >> $out/timing.rpt
+puts [exec cat $out/timing.rpt]
+
+write_guides $out/$design.guide
+write_db $out/$design.odb
