@@ -28,6 +28,9 @@ p05    7b88e9c  p04 at placement density    -0.906    -14.3       -0.335     n/a
                 0.74 (was 0.62)
 p06    7b88e9c  p04 at placement density    -0.936    -14.0       -0.344     n/a       n/a    not recorded   placement_timing.rst
                 0.82
+r01    9dea09d  GDS, trial of the stages     -3.859    -3,938      -0.753     0         0      not recorded   route_trial.rst
+                after placement (global
+                route parasitics)
 =====  =======  ==========================  ========  ==========  =========  ========  =====  =============  ===============================
 
 The synthesis counts that set ``LANES`` are in first_synthesis.rst.
