@@ -33,6 +33,12 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 # ------------------------------------------------------------------------------
 
 detailed_placement
+
+# Legalizing moves the cells that the first round upsized, so a second round
+# with a wider margin recovers what it cost
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -28,6 +28,10 @@ p05    7b88e9c  p04 at placement density    -0.906    -14.3       -0.335     n/a
                 0.74 (was 0.62)
 p06    7b88e9c  p04 at placement density    -0.936    -14.0       -0.344     n/a       n/a    not recorded   placement_timing.rst
                 0.82
+p07    27eaefe  detailed placement after    -0.439    -7.6        -0.322     n/a       n/a    2,176,971      placement_timing.rst
+                RTL timing round 2
+p08    2411d40  p07 with a second setup      -0.336    -1.73       -0.322     n/a       n/a    2,178,414      placement_timing.rst
+                repair after legalizing
 r01    9dea09d  GDS, trial of the stages     -3.859    -3,938      -0.753     0         0      not recorded   route_trial.rst
                 after placement (global
                 route parasitics)

@@ -101,3 +101,27 @@ p06    0.82      -0.936    -14.0       DT1 address (decoder cycle B)
 The flow now places at 0.74, since 0.82 gained nothing and leaves less room
 for routing. The decoder's recurrence into the DT1 address is the worst path
 left, and its fix is in the RTL.
+
+Second RTL round and repair after legalizing, runs p07 and p08
+==============================================================
+
+A second round on the decoder (long-code state computed in cycle A from a
+held window) and the transform (a coefficient register next to each rotator
+slot, registered row-pending flags, lane operands and side sums staged a
+cycle ahead) brought the whole chip to -0.439 ns (p07, TNS -7.6 ns), just
+outside the 5% target of -0.42 ns. Legalization after setup repair moved the
+upsized cells and cost part of the repair, so the placement stage now runs
+a second ``repair_timing`` with a 0.2 ns margin after legalizing, followed by
+another legalization (p08). The following table gives the result.
+
+=====  ========  ==========  ===========  ==========================
+Run    WNS (ns)  TNS (ns)    Shift (ns)   Worst endpoint
+=====  ========  ==========  ===========  ==========================
+p07    -0.439    -7.6        not read     DT1 address
+p08    -0.336    -1.73       +19.84       DT1 address
+=====  ========  ==========  ===========  ==========================
+
+In p08 only the DT1 address pins (-0.34 to -0.22 ns) and a few resizer
+registers remain negative, within 5% of the period in the ``func`` mode.
+The ``shift`` mode (40 ns) has +19.84 ns of setup. Hold with ideal clocks
+reads -0.32 ns in both modes; it is repaired after the clock tree.
