@@ -30,7 +30,7 @@ p06    7b88e9c  p04 at placement density    -0.936    -14.0       -0.344     n/a
                 0.82
 p07    27eaefe  detailed placement after    -0.439    -7.6        -0.322     n/a       n/a    2,176,971      placement_timing.rst
                 RTL timing round 2
-p08    2411d40  p07 with a second setup      -0.336    -1.73       -0.322     n/a       n/a    2,178,414      placement_timing.rst
+p08    664b1d4  p07 with a second setup      -0.336    -1.73       -0.322     n/a       n/a    2,178,414      placement_timing.rst
                 repair after legalizing
 r01    9dea09d  GDS, trial of the stages     -3.859    -3,938      -0.753     0         0      not recorded   route_trial.rst
                 after placement (global
