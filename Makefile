@@ -126,3 +126,89 @@ check: scan
 
 clean:
 	rm -rf $(FLOW_BUILD)
+
+# ------------------------------------------------------------------------------
+# Revision B1
+# ------------------------------------------------------------------------------
+
+# B1 is the B0 layout with the eco/ patches built in metal from spare cells.
+# The patched RTL goes through the same synthesis, as the reference for
+# equivalence, and the ECO stage starts from the B0 final database.
+B1_BUILD  ?= build/b1
+B0_FINAL  ?= $(FLOW_BUILD)/final/sre.odb
+B1_RTL     = $(addprefix $(B1_BUILD)/,$(PACKAGES)) \
+             $(filter-out $(addprefix $(B1_BUILD)/,$(PACKAGES)),$(sort $(wildcard $(B1_BUILD)/rtl/*.sv)))
+
+export B1_BUILD B0_FINAL
+
+.PHONY: b1_rtl b1_synth b1
+
+b1_rtl:
+	scripts/apply_eco.sh $(B1_BUILD)
+
+b1_synth: b1_rtl
+	$(MAKE) --no-print-directory FLOW_BUILD=$(B1_BUILD) RTL_FILES="$(B1_RTL)" $(B1_BUILD)/synth/sre.v
+
+$(B1_BUILD)/eco_inputs.sha: FORCE
+	$(call stamp,$(B0_FINAL) flow/b1_eco.tcl $(SDC) scripts/def_to_gds.py)
+
+$(B1_BUILD)/final/sre.odb: $(B1_BUILD)/eco_inputs.sha
+	@mkdir -p $(@D)
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(B1_BUILD)/final/b1_eco.log flow/b1_eco.tcl
+
+b1: b1_synth $(B1_BUILD)/final/sre.odb
+
+# ------------------------------------------------------------------------------
+# Hand-off views and base-layer XOR
+# ------------------------------------------------------------------------------
+
+# Database folders of the two revisions. The rules depend on each GDS, which
+# is written last, so that make takes a database as it stands and never
+# reruns the flow stages behind it.
+B0_DIR       ?= $(FLOW_BUILD)/final
+B1_DIR       ?= build/b1/final
+VIEWS_BUILD  ?= build/views
+XOR_BUILD    ?= build/xor
+KLAYOUT      ?= klayout
+VIEW_THREADS := 4
+VIEW_CORNERS := slow fast
+VIEW_FILES   := sre.gds sre.lef sre.v sre.pg.v sre_func.sdc sre_shift.sdc \
+                $(foreach corner,$(VIEW_CORNERS),sre_$(corner).lib sre_$(corner).spef)
+
+.PHONY: views views-b0 views-b1 xor
+
+views: views-b0 views-b1
+
+# Each corner's Liberty and SPEF come from a session of their own
+define revision_views
+views-$(1): $(addprefix $(VIEWS_BUILD)/$(1)/,$(VIEW_FILES))
+
+$(VIEWS_BUILD)/$(1)/sre.gds: $(2)/sre.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_BUILD)/$(1)/%.sdc: constraints/%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_BUILD)/$(1)/sre.lef $(VIEWS_BUILD)/$(1)/sre.v $(VIEWS_BUILD)/$(1)/sre.pg.v &: \
+    $(2)/sre.gds flow/views.tcl $(SETTINGS)
+	@mkdir -p $$(@D)
+	VIEW_DB=$(2) VIEW_OUT=$$(@D) THREADS=$(VIEW_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) -log $$(@D)/abstract.log flow/views.tcl
+
+$(VIEWS_BUILD)/$(1)/sre_%.lib $(VIEWS_BUILD)/$(1)/sre_%.spef: \
+    $(2)/sre.gds flow/views.tcl $(SETTINGS) constraints/sre_func.sdc
+	@mkdir -p $$(@D)
+	VIEW_DB=$(2) VIEW_OUT=$$(@D) VIEW_CORNER=$$* THREADS=$(VIEW_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) -log $$(@D)/$$*.log flow/views.tcl
+endef
+
+$(eval $(call revision_views,b0,$(B0_DIR)))
+$(eval $(call revision_views,b1,$(B1_DIR)))
+
+# Every layer below Metal1 must match, and metal differences are listed
+xor: $(B0_DIR)/sre.gds $(B1_DIR)/sre.gds
+	@mkdir -p $(XOR_BUILD)
+	$(KLAYOUT) -b -r scripts/xor_base_layers.py -rd a=$(B0_DIR)/sre.gds -rd b=$(B1_DIR)/sre.gds \
+	  -rd report=$(XOR_BUILD)/xor.rpt -rd threads=$(VIEW_THREADS)

@@ -38,8 +38,16 @@ scan and test      ``scan_en``, ``test_mode``,     south              16 ns in a
                    ``scan_in``, ``scan_out``
 =================  ==============================  =================  ==============================================
 
-Every input is assumed to be driven by ``sg13g2_buf_4`` and every output to
-be loaded with 20 fF. Signals route on Metal1 to Metal5 inside the block.
+The budgets are the specification's port budgets. Each counts from the
+clock edge at the block's registers (the mean clock arrival of the
+registers), so the chip's registers on these paths must be clocked with the
+block's insertion delay (section 3). Every input is assumed to be driven by
+``sg13g2_buf_4`` and every output to be loaded with 20 fF.
+
+The stream pins are on Metal3 at the west and east edges, and every other
+signal pin is on Metal2 at the north and south edges. Each pin is 0.2 um
+wide and reaches 0.72 um into the block. Signals route on Metal1 to Metal5
+inside the block.
 
 3 Clocks
 ========
@@ -62,9 +70,27 @@ Clock         Functional            Scan shift             Loads in the block
 ``axil_clk``  16.666 ns (60 MHz)    40 ns (25 MHz)         register file, AXI4-Lite port, ``irq``
 ============  ====================  =====================  ==========================================
 
-Inside the block both trees start at the southwest corner. Insertion delay
-is at most 3.0 ns and skew at most 0.6 ns across both trees, macro clock
-pins included.
+Both clock pins are on Metal2 at the west end of the south edge
+(``axil_clk`` at x = 66.24 um, ``clk`` at x = 68.16 um), next to the reset
+pins. Inside the block both trees start there. Insertion delay is at most
+3.0 ns and skew at most 0.6 ns across both trees, macro clock pins included.
+
+The chip must allow for the insertion delay that the final clock check of
+the release run measures. That check counts from the input of the
+``sg13g2_buf_4`` that the SDC places at each clock pin. The figures so far
+are those of run f01, given in the following table.
+
+=======  ================  =========
+Corner   Insertion delay   Skew
+=======  ================  =========
+slow     2.718 ns          0.734 ns
+fast     1.274 ns          0.336 ns
+=======  ================  =========
+
+The skew of run f01 misses the limit at the slow corner. The Liberty views
+carry the insertion delay of their own database as the clock pins'
+``min_clock_tree_path`` and ``max_clock_tree_path``, counted from the pin
+itself with no driving cell.
 
 4 Power
 =======
@@ -75,8 +101,19 @@ block draws nothing on TopMetal2, which belongs to the chip. The chip feeds
 the block at the crossings of its own TopMetal2 straps with the block's
 TopMetal1 straps.
 
-The feed-point rules are given in the following table. Strap widths and
-pitches follow from the block's power grid and are read from its LEF view.
+The supply straps are given in the following table, in the block's
+coordinates. The LEF view draws them as the pins ``VDD`` and ``VSS``.
+
+====  =========  ==========  =========  ================  =============  =======
+Rail  Layer      Direction   Width      First center (x)  Pitch          Count
+====  =========  ==========  =========  ================  =============  =======
+VDD   TopMetal1  vertical    2.2 um     61.0 um           75.6 um        33
+VSS   TopMetal1  vertical    2.2 um     23.2 um           75.6 um        34
+====  =========  ==========  =========  ================  =============  =======
+
+Every strap spans the core height, from y = 11.12 um to 1591.6 um, and some
+VSS straps reach 0.41 um further. The feed-point rules are given in the
+following table.
 
 =============================  ================================================================
 Rule                           Value
@@ -228,20 +265,49 @@ so a chip-level reference must follow the revision. ``ID`` is the same in
 both. Software tells them apart by writing 1 to ``IRQ_MASK[8]`` and reading
 it back, which gives 0 in B0.
 
+The two revisions share every mask below Metal1. ``make xor`` compares the
+B1 GDS with the B0 GDS flat, on every layer and datatype below Metal1 that
+either file holds, by number, so a layer unknown to the kit counts as well.
+It fails on any difference there and lists the differences from Metal1 to
+TopMetal2 for information. The result of the release databases is recorded
+in runs/ once made.
+
 11 Hand-off Views
 =================
 
-The Makefile builds every view from a clean checkout into ``build/``, and
-none is kept in the repository. The views are given in the following table,
-for each of B0 and B1.
+``make views`` builds the views of B0 and B1 from their final databases
+into ``build/views/b0`` and ``build/views/b1``, and none is kept in the
+repository. The database folders are set by ``B0_DIR`` and ``B1_DIR``. Each
+corner's Liberty and SPEF are written in an OpenROAD session that has only
+that corner loaded, because with both corners loaded the fast view takes the
+slow corner's clock-to-output. The views are given in the following table,
+for each revision.
 
-=========  ==================================================================
-View       Contents
-=========  ==================================================================
-GDS        the signed-off layout, with the base-layer XOR of B1 against B0
-LEF        outline, pins, TopMetal1 supply straps and routing obstructions
-Liberty    port timing of the block at the sign-off corners
-netlist    gate-level Verilog with scan chains and spare cells
-SPEF       parasitics extracted from the routed block
-SDC        constraints of the functional and scan shift modes
-=========  ==================================================================
+==================  ==============================================================
+File                Contents
+==================  ==============================================================
+``sre.gds``         the final layout, a copy of the database's GDS
+``sre.lef``         abstract from ``write_abstract_lef``, with outline, signal
+                    pins, the TopMetal1 supply pins and obstructions on Metal1
+                    to TopMetal1
+``sre_slow.lib``    timing model at the slow corner (1.08 V, 125 C)
+``sre_fast.lib``    timing model at the fast corner (1.32 V, -40 C, SRAMs at
+                    -55 C)
+``sre.v``           gate-level Verilog with scan chains and spare cells, no
+                    supply pins and no filler cells
+``sre.pg.v``        the same netlist with supply pins
+``sre_slow.spef``   parasitics extracted from the routed block, read for the
+                    slow model
+``sre_fast.spef``   parasitics extracted from the routed block, read for the
+                    fast model
+``sre_func.sdc``    constraints of the functional mode
+``sre_shift.sdc``   constraints of the scan shift mode
+==================  ==============================================================
+
+The timing models are written by ``write_timing_model`` in the functional
+mode, with propagated clocks and the SPEF of their corner. The SDC's
+driving cells are left out of them, so the chip's own drivers are timed at
+the top. The kit's extraction rules hold one model, so both SPEF files
+carry the same values. The SDC files are copies of the block's constraints.
+They source the sign-off command's clock-arrival procedures, which place
+each port budget at the mean clock arrival of the registers.

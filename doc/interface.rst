@@ -71,9 +71,9 @@ Address           Name                        Access  Contents
 0x0004            ``STATUS``                  RO      [0] ``BUSY``, a tile in flight; [1] ``CORE_RESET``,
                                                       the clk domain in reset
 0x0008            ``ERROR``                   W1C     [0] ``DECODE``, [1] ``REFUSED``, [2] ``ENCODE``,
-                                                      [8] ``SATURATE`` (reserved in B0, reads 0)
-0x000C            ``IRQ_MASK``                RW      enables, same bits as ``ERROR``; [8] reserved
-                                                      in B0 (reads 0, writes ignored)
+                                                      [8] ``SATURATE`` in B1 (reserved in B0, reads 0)
+0x000C            ``IRQ_MASK``                RW      enables, same bits as ``ERROR``; [8] in B1
+                                                      (reserved in B0, reads 0, writes ignored)
 0x0010            ``SCALE_ROT``               RW      [1:0] ``HSCALE``, [3:2] ``VSCALE``
                                               grant   (0: 1, 1: 1/2, 2: 2, 3: taken as 1);
                                                       [5:4] ``ROTATE`` (0, 90, 180, 270 clockwise)
@@ -93,6 +93,23 @@ Unused bits read 0 and are ignored on write. ``OFFSET`` of ``AC_LIMIT9`` and
 ``ERROR & IRQ_MASK`` is 1. After ``axil_rst_n`` every register reads 0
 except ``ID`` and ``STATUS``. Table contents and limit registers are not
 reset.
+
+The bits that differ between the revisions are given in the following table.
+
+=========================  =====================  ==================================================
+Bit                        B0                     B1
+=========================  =====================  ==================================================
+``ERROR[8]`` ``SATURATE``  reserved, reads 0      set while ``resize_saturated`` is high at an
+                                                  ``axil_clk`` edge, write 1 to clear, a set wins
+                                                  over a clear at the same edge
+``IRQ_MASK[8]``            reads 0, writes        enable of ``SATURATE``, read and write
+                           ignored
+=========================  =====================  ==================================================
+
+In B1 both bits are 0 after ``axil_rst_n`` and are kept through ``rst_n``.
+``irq`` follows ``ERROR[8] & IRQ_MASK[8]`` one ``axil_clk`` cycle later than
+it follows bits 0 to 2. Software tells B1 from B0 by writing 1 to
+``IRQ_MASK[8]`` and reading it back.
 
 3 Access Outcomes
 =================

@@ -535,23 +535,93 @@ flow stitches the chains.
 ==============
 
 Revision B1 changes metal and vias only, using spare cells and tie
-connections. It rounds requantized values to nearest with ties away from
-zero, by moving the rounding bit ``b`` of section 4.3 from a kept tie-low
-cell to a tie-high cell. It also adds a sticky saturation flag
-(``ERROR.SATURATE``) and its mask bit (``IRQ_MASK.SATURATE``), built from
-spare cells on ``axil_clk`` beside the register file and cleared by
-``axil_rst_n``. Revision B0 reserves both bits, which read 0.
+connections. No cell is added, moved, resized or removed, and ports, pins,
+supply straps and register addresses are those of B0. The differences are
+given in the following table.
+
+=========================  ===================================  ======================================
+Item                       B0                                   B1
+=========================  ===================================  ======================================
+rounding bit ``b`` (4.3)   0, from a kept tie-low cell          1, from a spare tie-high cell
+requantized value          truncated toward zero                rounded to nearest, ties away from zero
+``ERROR[8]``               reserved, reads 0                    ``SATURATE``, sticky, write 1 to clear
+``IRQ_MASK[8]``            reserved, reads 0, writes ignored    ``SATURATE`` enable, read and write
+``irq``                    ``ERROR & IRQ_MASK``, bits 0 to 2    adds ``ERROR[8] & IRQ_MASK[8]``, one
+                                                                ``axil_clk`` cycle later
+=========================  ===================================  ======================================
+
+13.1 Rounding
+-------------
+
+B1 requantizes with ``b = 1`` in the formula of section 4.3, so ``q`` is
+``|c| / s`` rounded to nearest with ties away from zero, with the sign of
+``c``. The clamp of section 4.3 follows the rounding unchanged. An output
+value of B1 differs from that of B0 wherever the fraction of ``|c| / s`` is
+one half or more.
+
+13.2 Saturation flag
+--------------------
+
+``ERROR.SATURATE`` and ``IRQ_MASK.SATURATE`` are two flip-flops on
+``axil_clk`` beside the register file. At each rising edge of ``axil_clk``
+they take the values given in the following table, and both read back at
+bit 8 of their registers.
+
+=======================  ==================================================
+Flip-flop                Next value
+=======================  ==================================================
+``ERROR.SATURATE``       1 if ``resize_saturated`` (section 5.4) is high.
+                         Otherwise 0 if a write of ``ERROR`` with bit 8 set
+                         completes with OKAY at this edge, else unchanged.
+``IRQ_MASK.SATURATE``    bit 8 of the data if a write of ``IRQ_MASK``
+                         completes with OKAY at this edge, else unchanged
+=======================  ==================================================
+
+A set therefore wins over a clear at the same edge, as for the other error
+bits. A write that completes with SLVERR changes neither bit. Since
+``resize_saturated`` is high for at least two ``clk`` cycles after every
+clipped pass output, every clipped output sets the flag.
+
+``irq`` is registered from the flag and the enable as they read before the
+edge, while bits 0 to 2 enter it with their next values. ``irq`` is thus
+high in every ``axil_clk`` cycle that follows a cycle in which both bit 8
+flags read 1. It rises one cycle after the later of the two is set, and
+falls one cycle after either is cleared, unless another enabled error bit
+holds it.
+
+Both flip-flops are cleared by ``axil_rst_n`` through the register file's
+synchronizer, together with the other ``ERROR`` and ``IRQ_MASK`` bits, and
+both read 0 after it. ``rst_n`` does not clear them. It clears the resizer,
+so no new saturation is flagged while it lasts.
+
+13.3 Spare cells
+----------------
 
 One spare group is placed in every 100 x 100 um tile that holds standard
-cells. A group holds two NAND2, two NOR2, two inverters, one mux2 and one
-scan flip-flop, with tied inputs, the flip-flop on the local clock and in a
-chain.
+cells. A group holds two NAND2, two NOR2, two inverters, one mux2, one scan
+flip-flop and one tie-low and one tie-high cell. Inputs of unused cells are
+tied, and the flip-flop is on the clock of its nearest register and in a
+scan chain. B1 takes the tie-high cell of the group nearest to the rounding
+bit's loads, and the flip-flops and gates of the two groups nearest to the
+register file whose flip-flops are on ``axil_clk``. Write data bit 8 and
+``resize_saturated`` reach the flag through an even number of spare
+inverters at most 170 um apart, which keeps each new wire within the
+antenna rule. The spare flip-flops keep their scan connections.
 
 14 Known Limitations
 ====================
 
 * The mixed scales 2 x 1/2 at rotation 90 and 270 and 1/2 x 2 at rotation 0
-  and 180 take 128 cycles a block with ``LANES = 4`` (section 5.4).
+  and 180 take 128 cycles a block with ``LANES = 4`` (section 5.4), against
+  the 64 of section 8. The second block of a pair is due one output row (4
+  blocks) later, so reaching the rate means holding 4 finished blocks. Held
+  in the slots of the drained bank, they need a copy-back path from the
+  tile-buffer capture registers into the rotator, a fourth rotator slot, and
+  a second reader of the drained bank after the next tile has taken the
+  other bank, since the last row's held blocks are read back 256 to 330
+  cycles after the tile's last pass. Held in flip-flops, they take about
+  2,300 more flip-flops, which the outline limit of section 11.1 does not
+  allow. Neither is built in revision B0.
 
 15 RTL Freeze
 =============
