@@ -69,6 +69,28 @@ if {$passage < $passage_min} {
   error "passage between DT0 and TB1a is $passage um"
 }
 
+# The bank channel must hold its units and their spare groups at the stated
+# local density
+set channel_height [expr {[lindex [dict get $boxes tb0a] 1] - [lindex [dict get $boxes tb1a] 3] - 2 * $halo}]
+set channel_area   [expr {$width * $channel_height}]
+set unit_area 0.0
+foreach inst [channel_members $block] {
+  set master [$inst getMaster]
+  set unit_area [expr {$unit_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+set group_area 0.0
+foreach {kind master count} $spare_group {
+  set master [[ord::get_db] findMaster $master]
+  set group_area [expr {$group_area + $count * double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+set spare_area [expr {ceil($width / $spare_tile) * ceil($channel_height / $spare_tile) * $group_area}]
+set channel_load [expr {($unit_area + $spare_area) / $channel_area}]
+puts [format "bank channel %.0f um2 for %.0f um2 of units and %.0f um2 of spares, density %.3f" \
+  $channel_area $unit_area $spare_area $channel_load]
+if {$channel_load > $channel_density} {
+  error [format "bank channel density %.3f is over %.2f" $channel_load $channel_density]
+}
+
 # ------------------------------------------------------------------------------
 # Halos
 # ------------------------------------------------------------------------------

@@ -80,9 +80,16 @@ set aspect         1.6
 set core_margin    {9.6 11.34}
 set halo           20.0
 set pin_corner     120.0
-set bank_channel   350.0
 set band_channel   160.0
 set passage_min    150.0
+
+# The bank channel holds the transform units and the fill writer, whose
+# scan-replaced area with their spare groups is about 0.69 mm2 (specification,
+# section 11.2). At a local density of 0.60 over the core width less the two
+# halos that takes about 500 um, which leaves room for the tree and repair.
+set bank_channel     500.0
+set channel_density  0.60
+set channel_units    {u_transform.* u_front.u_fill_writer.*}
 
 # Name, instance pattern, master
 set macros {
@@ -141,6 +148,79 @@ proc macro_places {width height sizes} {
     ec    $ec_x   0.0       MX \
     ob0   $ob_x   0.0       MX \
     ob1   $ob_x   $ob1_y    R0]
+}
+
+# Cells of the units that the bank channel holds. Flops carry their unit's
+# name, and an unnamed gate joins the side that most of its neighbours are on.
+proc channel_members {block} {
+  global channel_units
+  set side {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[string index $name 0] eq "_"} {
+      continue
+    }
+    set inside 0
+    foreach pattern $channel_units {
+      if {[string match $pattern $name]} {
+        set inside 1
+        break
+      }
+    }
+    dict set side $name $inside
+  }
+
+  set neighbours {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 40} {
+      continue
+    }
+    set names [lmap iterm $iterms {[$iterm getInst] getName}]
+    foreach name $names {
+      if {[string index $name 0] eq "_"} {
+        dict lappend neighbours $name {*}$names
+      }
+    }
+  }
+
+  for {set round 0} {$round < 30} {incr round} {
+    set changed 0
+    dict for {name others} $neighbours {
+      if {[dict exists $side $name]} {
+        continue
+      }
+      set votes 0
+      set count 0
+      foreach other $others {
+        if {$other ne $name && [dict exists $side $other]} {
+          incr votes [dict get $side $other]
+          incr count
+        }
+      }
+      if {$count > 0} {
+        dict set side $name [expr {2 * $votes > $count}]
+        incr changed
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+
+  set members {}
+  dict for {name inside} $side {
+    if {$inside} {
+      lappend members [$block findInst $name]
+    }
+  }
+  return $members
 }
 
 # ------------------------------------------------------------------------------

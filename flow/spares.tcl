@@ -17,10 +17,35 @@ set tile   [expr {round($spare_tile * $units)}]
 set flop_masters [dict values $scan_twin]
 
 # ------------------------------------------------------------------------------
-# Tiles that hold standard cells
+# Tiles with rows
 # ------------------------------------------------------------------------------
 
+# Every tile with a tenth of its area in rows gets a group, so that a tile
+# that first gets a cell from the tree or from repair has one too.
 set tiles {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  for {set column [expr {([$box xMin] - [$core xMin]) / $tile}]} {$column * $tile + [$core xMin] < [$box xMax]} {incr column} {
+    set tile_x [expr {[$core xMin] + $column * $tile}]
+    set x0 [expr {max([$box xMin], $tile_x)}]
+    set x1 [expr {min([$box xMax], $tile_x + $tile)}]
+    if {$x1 <= $x0} {
+      continue
+    }
+    set key [list $column [expr {([$box yMin] - [$core yMin]) / $tile}]]
+    set length [expr {$x1 - $x0}]
+    if {[dict exists $tiles $key]} {
+      lassign [dict get $tiles $key] area sum_x sum_y
+    } else {
+      lassign {0 0 0} area sum_x sum_y
+    }
+    set weight [expr {double($length) * [$box dy]}]
+    dict set tiles $key [list [expr {$area + $weight}] [expr {$sum_x + $weight * ($x0 + $x1) / 2}] \
+      [expr {$sum_y + $weight * ([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+
+set cells {}
 set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -29,12 +54,12 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   set key [list [expr {($x - [$core xMin]) / $tile}] [expr {($y - [$core yMin]) / $tile}]]
-  if {[dict exists $tiles $key]} {
-    lassign [dict get $tiles $key] sum_x sum_y count
+  if {[dict exists $cells $key]} {
+    lassign [dict get $cells $key] sum_x sum_y count
   } else {
     lassign {0 0 0} sum_x sum_y count
   }
-  dict set tiles $key [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+  dict set cells $key [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
   if {[$master getName] in $flop_masters} {
     lappend flops [list $x $y [clock_root $inst]]
   }
@@ -52,15 +77,26 @@ set margin   [expr {round(20.0 * $units)}]
 set groups 0
 set untouched {}
 set report [open $out/spares.rpt w]
+set tile_area [expr {double($tile) * $tile}]
+set spares {}
 foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $tiles]]] {
   lassign $key column row
-  lassign [dict get $tiles $key] sum_x sum_y count
+  lassign [dict get $tiles $key] area row_x row_y
+  if {$area < 0.1 * $tile_area} {
+    continue
+  }
+  # At the centre of the tile's cells, or of its rows where it has none
+  if {[dict exists $cells $key]} {
+    lassign [dict get $cells $key] sum_x sum_y count
+  } else {
+    lassign [list $row_x $row_y $area] sum_x sum_y count
+  }
   # Seeded at least 20 um inside the tile, since legalizing spreads a group
   # over several rows and sites
   set low_x  [expr {[$core xMin] + $column * $tile + $margin}]
   set low_y  [expr {[$core yMin] + $row * $tile + $margin}]
-  set x [expr {min(max($sum_x / $count, $low_x), $low_x + $tile - 2 * $margin)}]
-  set y [expr {min(max($sum_y / $count, $low_y), $low_y + $tile - 2 * $margin)}]
+  set x [expr {round(min(max($sum_x / $count, $low_x), $low_x + $tile - 2 * $margin))}]
+  set y [expr {round(min(max($sum_y / $count, $low_y), $low_y + $tile - 2 * $margin))}]
   set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_dbu) * $site_dbu}]
   set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_dbu) * $row_dbu}]
 
@@ -102,9 +138,10 @@ foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $tiles]
       if {$kind ne "flop"} {
         lappend untouched $inst
       }
+      lappend spares [list $inst $column $row]
     }
   }
-  puts $report [format "%-16s %5d cells  %s" $prefix $count $clock]
+  puts $report [format "%-16s %5d cells  %s" $prefix [expr {[dict exists $cells $key] ? $count : 0}] $clock]
   incr groups
 }
 close $report
@@ -116,5 +153,27 @@ global_connect
 foreach inst $untouched {
   $inst setDoNotTouch 1
 }
+
+# ------------------------------------------------------------------------------
+# Legalize and fix
+# ------------------------------------------------------------------------------
+
+# The groups are legalized once with the rest and then held FIRM, so that
+# later legalizations build around them and no group leaves its tile
+detailed_placement
+set strays 0
+foreach spare $spares {
+  lassign $spare inst column row
+  lassign [$inst getLocation] x y
+  set box [$inst getBBox]
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2 - [$core xMin]}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2 - [$core yMin]}]
+  if {$centre_x / $tile != $column || $centre_y / $tile != $row} {
+    puts "spare [$inst getName] left its tile $column,$row"
+    incr strays
+  }
+  $inst setPlacementStatus FIRM
+}
+puts "spare cells outside their tile: $strays"
 
 write_db $out/$design.odb

@@ -27,6 +27,14 @@ yosys hierarchy -check -top $design
 # Generic synthesis
 # ------------------------------------------------------------------------------
 
+# Register arrays become words before any memory pass can merge them, so
+# that each flop keeps the RTL's element and bit name
+yosys proc
+yosys flatten
+yosys memory_collect
+yosys memory_map
+yosys opt_clean
+
 yosys synth -top $design -flatten -run :fine
 yosys opt -purge
 # Parallel-prefix carries in place of ripple adders, and no generic ABC pass,

@@ -15,9 +15,10 @@ ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 HALO = 20.0
 PIN_CORNER = 120.0
-BANK_CHANNEL = (330.0, 370.0)
+BANK_CHANNEL = (480.0, 520.0)
 BAND_CHANNEL = (155.0, 165.0)
 PASSAGE = 150.0
+CHANNEL_UNITS = r"u_transform\.|u_front\.u_fill_writer\."
 FLUSH = 1.0
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAINS = 8
@@ -152,6 +153,14 @@ def main(path):
     check(near(ob0[2], x1) and ob1[0] == ob0[0], "OB0 flush east, OB1 above it")
     band = ob1[1] - ob0[3]
     check(BAND_CHANNEL[0] <= band <= BAND_CHANNEL[1], f"output band channel {band:.1f} um")
+
+    # No register of a channel unit under the inner row, whose wires would go
+    # round the row's ends
+    split = [inst.getName() for inst in block.getInsts()
+             if re.match(CHANNEL_UNITS, inst.getName()) and inst.isPlaced()
+             and um((inst.getBBox().yMin() + inst.getBBox().yMax()) // 2) < tb1a[1]
+             and um(inst.getBBox().xMax()) > tb1a[0] - HALO]
+    check(not split, f"{len(split)} channel unit cells under the inner row" + (f", {split[0]} first" if split else ""))
 
     kept = True
     names = list(boxes)
