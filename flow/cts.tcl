@@ -179,6 +179,49 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Bands
+# ------------------------------------------------------------------------------
+
+# Each band's tree is balanced on its own, so the two band roots differ by
+# the length of their trees. While the mean arrivals of the two bands differ
+# by more than 0.1 ns, the earlier root gets a buffer ahead of it.
+proc band_means {} {
+  set sums [dict create south {0.0 0} north {0.0 0}]
+  dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+    lassign [pin_at [sta::sta_to_db_pin $pin]] x y
+    lassign [dict get $sums [band $y]] sum count
+    dict set sums [band $y] [list [expr {$sum + [dict get $corners slow]}] [expr {$count + 1}]]
+  }
+  return [dict map {name entry} $sums {expr {[lindex $entry 0] / max(1, [lindex $entry 1])}}]
+}
+
+set means    [band_means]
+set early    [expr {[dict get $means south] < [dict get $means north] ? "south" : "north"}]
+set late     [expr {$early eq "south" ? "north" : "south"}]
+set root     [$block findInst clk_${early}_root]
+set stage    0.0
+set padding  0
+while {[dict get $means $late] - [dict get $means $early] > 0.1e-9 && $padding < 20} {
+  set input  [$root findITerm A]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clk_${early}_pad$padding]
+  set net    [odb::dbNet_create $block clk_${early}_pad$padding]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[$root getLocation]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set previous [dict get $means $early]
+  set means    [band_means]
+  set stage    [expr {[dict get $means $early] - $previous}]
+  incr padding
+}
+puts [format "clk band padding: %d buffers ahead of the %s root, mean arrivals south %.3f ns, north %.3f ns" \
+  $padding $early [expr {[dict get $means south] * 1e9}] [expr {[dict get $means north] * 1e9}]]
+
+# ------------------------------------------------------------------------------
 # Padding
 # ------------------------------------------------------------------------------
 
@@ -209,31 +252,126 @@ puts [format "axil_clk padding: %d buffers, mean arrival %.3f ns against %.3f ns
   $padding [expr {$arrival * 1e9}] [expr {$target * 1e9}]]
 
 # ------------------------------------------------------------------------------
+# Late macros
+# ------------------------------------------------------------------------------
+
+# The tree builder pads each macro's branch with a chain of delay buffers,
+# which can overshoot: QT's clock pin came 0.08 ns after the latest register
+# (p09). While a macro clock pin arrives after the 99th percentile of all
+# sinks, the delay buffer nearest to it is removed.
+proc sink_times {} {
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies {}] {
+    dict for {pin corners} $pins {
+      lappend times [list [dict get $corners slow] $pin]
+    }
+  }
+  return [lsort -real -index 0 $times]
+}
+
+proc percentile {times fraction} {
+  return [lindex $times [expr {int($fraction * ([llength $times] - 1))}] 0]
+}
+
+# Sink pins below a buffer, through further buffers
+proc sinks_below {inst} {
+  set pins {}
+  set pending [list [[$inst findITerm X] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match sg13g2_buf* [[$load getMaster] getName]]} {
+        lappend pending [[$load findITerm X] getNet]
+      } else {
+        lappend pins "[$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+set removed 0
+for {set round 0} {$round < 10} {incr round} {
+  set times     [sink_times]
+  set reference [percentile $times 0.99]
+  set arrival   {}
+  foreach entry $times {
+    lassign $entry time pin
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $time
+  }
+  set names {}
+  foreach entry $times {
+    lassign $entry time pin
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$time <= $reference + 0.02e-9 || ![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    # The nearest delay buffer whose sinks all arrive late
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} {
+        break
+      }
+      set late 1
+      foreach sink [sinks_below $driver] {
+        if {![dict exists $arrival $sink] || [dict get $arrival $sink] <= $reference} {
+          set late 0
+          break
+        }
+      }
+      if {$late} {
+        lappend names [$driver getName]
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  if {[llength $names] == 0} {
+    break
+  }
+  remove_buffers {*}[lsort -unique $names]
+  estimate_parasitics -placement
+  incr removed [llength [lsort -unique $names]]
+}
+puts "late macros: $removed delay buffers removed"
+
+# ------------------------------------------------------------------------------
 # Early leaves
 # ------------------------------------------------------------------------------
 
 # The tree builder balances levels, not wire, so leaves near a root arrive
 # early (the register file's request registers in the passage by 0.5 ns).
-# Each leaf driver whose sinks arrive on average more than 0.45 ns before
-# the latest sink gets buffers ahead of its clock input, 0.1 ns a buffer.
+# Each leaf driver whose sinks arrive on average more than 0.30 ns before
+# the 99th percentile of all sinks gets one buffer ahead of its clock input
+# a round. One at a time, since a buffer adds 0.1 to 0.2 ns and a fixed count
+# overshot and raised the latest sink round after round. The extracted layout
+# of f01 read 0.2 ns more skew than global route, hence the margin below the
+# 0.6 ns limit.
 set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
 set inserted     0
-for {set round 0} {$round < 3} {incr round} {
+set floor        [expr {[percentile [sink_times] 0.99] - 0.30e-9}]
+for {set round 0} {$round < 4} {incr round} {
   set leaves {}
-  set latest 0.0
-  dict for {clock pins} [::clock_arrival::latencies {}] {
-    dict for {pin corners} $pins {
-      set time   [dict get $corners slow]
-      set latest [expr {max($latest, $time)}]
-      set net    [[sta::sta_to_db_pin $pin] getNet]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          dict lappend leaves [[$iterm getInst] getName] $time
-        }
+  foreach entry [sink_times] {
+    lassign $entry time pin
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend leaves [[$iterm getInst] getName] $time
       }
     }
   }
-  set floor [expr {$latest - 0.45e-9}]
   set added 0
   dict for {name times} $leaves {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -242,21 +380,17 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set driver [$block findInst $name]
     set input  [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
-    set count  [expr {int(ceil(($floor - $mean) / 0.1e-9))}]
-    lassign [$driver getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-      set buffer [odb::dbInst_create $block $delay_master clk_delay_$inserted]
-      set net    [odb::dbNet_create $block clk_delay_$inserted]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [$input getNet]
-      $input disconnect
-      $input connect $net
-      [$buffer findITerm X] connect $net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr inserted
-      incr added
-    }
+    set buffer [odb::dbInst_create $block $delay_master clk_delay_$inserted]
+    set net    [odb::dbNet_create $block clk_delay_$inserted]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    incr inserted
+    incr added
   }
   estimate_parasitics -placement
   puts [format "early leaves, round %d: %d buffers, floor %.3f ns" $round $added [expr {$floor * 1e9}]]
