@@ -35,12 +35,40 @@ yosys memory_collect
 yosys memory_map
 yosys opt_clean
 
-yosys synth -top $design -flatten -run :fine
-yosys opt -purge
+# Flops keep their RTL encoding, count and names, which the rtl check pairs
+# on. The keep attribute stops opt_merge from merging equal flops.
+yosys setattr -set keep 1 t:$*dff* t:$*dlatch*
+
+# Coarse passes of synth without fsm, run here because synth takes no -keepdc.
+# opt_dff ignores keep and turns a flop without reset whose D is constant into
+# that constant, and -keepdc makes it keep such flops (descriptor_head[1:0]).
+yosys check
+yosys opt_expr -keepdc
+yosys opt_clean
+yosys opt -nodffe -nosdff -keepdc
+yosys opt -keepdc
+yosys wreduce -keepdc
+yosys peepopt
+yosys opt_clean
+yosys alumacc
+yosys share
+yosys opt -keepdc
+yosys memory -nomap
+yosys opt_clean
+yosys opt -purge -keepdc
+
 # Parallel-prefix carries in place of ripple adders, and no generic ABC pass,
 # so that the one ABC run below maps for delay against the real library
 yosys techmap -map +/techmap.v -map +/choices/kogge-stone.v
-yosys synth -top $design -run fine:check -noabc
+
+# Fine passes of synth
+yosys opt -fast -full -keepdc
+yosys memory_map
+yosys opt -full -keepdc
+yosys techmap
+yosys opt -fast -keepdc
+yosys hierarchy -check
+yosys check
 
 # Registers keep their RTL names, which equivalence matches on
 yosys splitnets
