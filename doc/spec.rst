@@ -491,10 +491,18 @@ OB0                     RM_IHPSG13_1P_512x32_c2_bm_bist   south row, east    MX
 OB1                     RM_IHPSG13_1P_512x32_c2_bm_bist   above OB0          R0
 ======================  ================================  =================  ===========
 
-The channel of about 350 um between the two tile-buffer banks holds their
-buses, the capture registers, the read sequencer, the resizer lanes and the
-rotator. The decoder and dequantizer sit between DT0 and DT1, near the west
-pins. The requantizer, encoder and packer sit over QT and EC, and the output
+The channel between the two tile-buffer banks holds their buses, the
+capture registers, the read sequencer, the resizer lanes, the rotator and
+the fill writer. It is sized from the scan-replaced area of those units,
+0.68 mm2 in the synthesis of the frozen RTL, and of their spare groups,
+0.02 mm2. At a local density of 0.55 over the core width less two halos
+this gives a channel of 540 um, whose 1.28 mm2 leave room for the clock
+tree and repair buffers. The floorplan stage stops if the density exceeds
+0.60. The inner row sits 540 um below the north row, and no unit of the
+channel is split by it.
+After global placement, the few channel cells left under the inner row are
+mirrored into the channel above it. The decoder and dequantizer sit between
+DT0 and DT1, near the west pins. The requantizer, encoder and packer sit over QT and EC, and the output
 stage sits in the 160 um channel between OB0 and OB1, near the east pins. The
 register file sits in the northwest corner. A passage at least 150 um wide
 between DT0 and TB1a carries both clock trunks. Halos are 20 um.
@@ -512,12 +520,19 @@ TopMetal2.
 11.4 Clock trees
 ----------------
 
-Both clocks enter at the southwest corner. The ``clk`` trunk runs east along
-the south band and north through the passage into the channel, with at most
-two regional levels and the clock gate below it. The ``axil_clk`` tree runs
-north to the register file and is padded to the same insertion delay.
-Insertion delay is at most 3.0 ns and skew at most 0.6 ns, macro clock pins
-included and across both trees.
+Both clocks enter at the southwest corner. Since the inner row blocks every
+vertical routing layer, the ``clk`` sinks are split at the middle of the
+inner row into a south and a north band, each below a ``sg13g2_buf_16``
+root of its own in the passage, and no clock net below a root crosses the
+row. Each clock gate is cloned once for every group of at most 8
+neighbouring sinks of one band and placed amid them. The tree builder
+balances each band, with buffers 400 um apart on the upper levels and leaf
+clusters of 8. The earlier band root then gets buffers ahead of it until
+the mean arrivals of the two bands meet, the ``axil_clk`` tree is padded at
+its port to the mean arrival of ``clk``, and every leaf driver whose sinks
+arrive more than 0.35 ns before the latest sink is delayed. Insertion delay
+is at most 3.0 ns and skew at most 0.6 ns, macro clock pins included and
+across both trees.
 
 12 Test
 =======
@@ -597,8 +612,10 @@ so no new saturation is flagged while it lasts.
 13.3 Spare cells
 ----------------
 
-One spare group is placed in every 100 x 100 um tile that holds standard
-cells. A group holds two NAND2, two NOR2, two inverters, one mux2, one scan
+One spare group is placed in every 100 x 100 um tile of which a tenth or
+more is standard-cell rows, so that a tile that first gets logic from the
+clock tree or from repair has one too. The groups are legalized once and
+then held fixed. A group holds two NAND2, two NOR2, two inverters, one mux2, one scan
 flip-flop and one tie-low and one tie-high cell. Inputs of unused cells are
 tied, and the flip-flop is on the clock of its nearest register and in a
 scan chain. B1 takes the tie-high cell of the group nearest to the rounding

@@ -259,20 +259,6 @@ puts [format "axil_clk padding: %d buffers, mean arrival %.3f ns against %.3f ns
 # which can overshoot: QT's clock pin came 0.08 ns after the latest register
 # (p09). While a macro clock pin arrives after the 99th percentile of all
 # sinks, the delay buffer nearest to it is removed.
-proc sink_times {} {
-  set times {}
-  dict for {clock pins} [::clock_arrival::latencies {}] {
-    dict for {pin corners} $pins {
-      lappend times [list [dict get $corners slow] $pin]
-    }
-  }
-  return [lsort -real -index 0 $times]
-}
-
-proc percentile {times fraction} {
-  return [lindex $times [expr {int($fraction * ([llength $times] - 1))}] 0]
-}
-
 # Sink pins below a buffer, through further buffers
 proc sinks_below {inst} {
   set pins {}
@@ -359,45 +345,7 @@ puts "late macros: $removed delay buffers removed"
 # overshot and raised the latest sink round after round. The extracted layout
 # of f01 read 0.2 ns more skew than global route, hence the margin below the
 # 0.6 ns limit.
-set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
-set inserted     0
-set floor        [expr {[percentile [sink_times] 0.99] - 0.30e-9}]
-for {set round 0} {$round < 4} {incr round} {
-  set leaves {}
-  foreach entry [sink_times] {
-    lassign $entry time pin
-    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict lappend leaves [[$iterm getInst] getName] $time
-      }
-    }
-  }
-  set added 0
-  dict for {name times} $leaves {
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {$mean >= $floor} {
-      continue
-    }
-    set driver [$block findInst $name]
-    set input  [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
-    set buffer [odb::dbInst_create $block $delay_master clk_delay_$inserted]
-    set net    [odb::dbNet_create $block clk_delay_$inserted]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$input getNet]
-    $input disconnect
-    $input connect $net
-    [$buffer findITerm X] connect $net
-    $buffer setLocation {*}[$driver getLocation]
-    $buffer setPlacementStatus PLACED
-    incr inserted
-    incr added
-  }
-  estimate_parasitics -placement
-  puts [format "early leaves, round %d: %d buffers, floor %.3f ns" $round $added [expr {$floor * 1e9}]]
-  if {$added == 0} {
-    break
-  }
-}
+delay_early_leaves [expr {[percentile [sink_times] 0.99] - 0.30e-9}] 4 clk_delay
 
 # ------------------------------------------------------------------------------
 # Legalize

@@ -84,10 +84,11 @@ set band_channel   160.0
 set passage_min    150.0
 
 # The bank channel holds the transform units and the fill writer, whose
-# scan-replaced area with their spare groups is about 0.69 mm2 (specification,
-# section 11.2). At a local density of 0.60 over the core width less the two
-# halos that takes about 500 um, which leaves room for the tree and repair.
-set bank_channel     500.0
+# scan-replaced area with their spare groups is about 0.70 mm2 (specification,
+# section 11.2). At a local density of 0.56 over the core width less the two
+# halos that takes 540 um. At 500 um and 0.60, legalizing after repair moved
+# cells up to 167 um and cost 1.5 ns (run p10).
+set bank_channel     540.0
 set channel_density  0.60
 set channel_units    {u_transform.* u_front.u_fill_writer.*}
 

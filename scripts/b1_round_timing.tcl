@@ -27,6 +27,7 @@ proc finish {} {
 set database  [setting DB $build/final/$design.odb]
 set tie_name  [setting TIE_INSTANCE u_round_bit.u_cell]
 set min_setup [setting MIN_SETUP_SLACK 0.0]
+set min_hold  [setting MIN_HOLD_SLACK 0.0]
 
 # ------------------------------------------------------------------------------
 # Database and timing
@@ -299,4 +300,7 @@ check [expr {$read(1) == [llength $endpoints]}] \
   "bit 1: $read(1) endpoints read and $constant(1) constant, of [llength $endpoints]"
 check [expr {[string is double -strict $worst_setup(1)] && $worst_setup(1) >= $min_setup}] \
   "bit 1: worst setup slack [slack_text $worst_setup(1)] ns, required $min_setup ns"
+set worst_hold [lindex [worst $hold(1)] 0]
+check [expr {[string is double -strict $worst_hold] && $worst_hold >= $min_hold}] \
+  "bit 1: worst hold slack [slack_text $worst_hold] ns, required $min_hold ns"
 finish

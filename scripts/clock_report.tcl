@@ -44,3 +44,67 @@ proc report_clock_insertion {file} {
   close $report
   puts [exec cat $file]
 }
+
+# Latency of every register and macro clock pin at the slow corner, earliest
+# first, as {seconds pin}
+proc sink_times {} {
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies {}] {
+    dict for {pin corners} $pins {
+      lappend times [list [dict get $corners slow] $pin]
+    }
+  }
+  return [lsort -real -index 0 $times]
+}
+
+proc percentile {times fraction} {
+  return [lindex $times [expr {int($fraction * ([llength $times] - 1))}] 0]
+}
+
+# Each leaf driver whose sinks arrive on average before the floor gets one
+# buffer ahead of its clock input a round, named with the prefix. The
+# parasitics are estimated again after each round where a command is given.
+proc delay_early_leaves {floor rounds prefix {estimate {estimate_parasitics -placement}}} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set leaves {}
+    foreach entry [sink_times] {
+      lassign $entry time pin
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict lappend leaves [[$iterm getInst] getName] $time
+        }
+      }
+    }
+    set added 0
+    dict for {name times} $leaves {
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      if {$mean >= $floor} {
+        continue
+      }
+      set driver [$block findInst $name]
+      set input  [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+      set buffer [odb::dbInst_create $block $master ${prefix}_$inserted]
+      set net    [odb::dbNet_create $block ${prefix}_$inserted]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$input getNet]
+      $input disconnect
+      $input connect $net
+      [$buffer findITerm X] connect $net
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      incr inserted
+      incr added
+    }
+    if {$estimate ne ""} {
+      {*}$estimate
+    }
+    puts [format "early leaves, round %d: %d buffers, floor %.3f ns" $round $added [expr {$floor * 1e9}]]
+    if {$added == 0} {
+      break
+    }
+  }
+  return $inserted
+}

@@ -36,8 +36,22 @@ step reset_x    python3 scripts/reset_x_check.py
 step layout     openroad -python -exit scripts/check_layout.py "$final/sre.odb" "$final/sre.gds"
 step clocks     env CLOCK_DATABASE="$final/sre.odb" THREADS="$threads" \
                 openroad -exit -no_init -threads "$threads" scripts/check_clocks.tcl
+# The rounding carry on the extracted layout, with margin before the base
+# layers are frozen
+extracted=build/signoff/sre/parasitics
 step b1_round   env DB="$final/sre.odb" THREADS="$threads" \
+                SPEF_slow="$extracted/slow_1p08V_125C.spef" SPEF_fast="$extracted/fast_1p32V_m40C.spef" \
+                MIN_SETUP_SLACK=0.2 MIN_HOLD_SLACK=0.05 \
                 openroad -exit -no_init -threads "$threads" scripts/b1_round_timing.tcl
+
+# Revision B1 from the B0 final database, its sign-off run and the
+# base-layer XOR against B0
+step b1         make b1 THREADS="$threads"
+step signoff_b1 signoff run signoff/sre_b1.toml -j "$threads"
+step xor        make xor
+
+# Hand-off views of both revisions
+step views      make views
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
