@@ -134,7 +134,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {[check_antennas -report_file $out/antenna_$round.rpt] == 0} {
     break
   }
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   detailed_route \
     -droute_end_iter      64 \
     -output_drc           $out/drc.rpt \

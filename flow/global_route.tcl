@@ -58,7 +58,7 @@ set_case_analysis 0 [get_ports test_mode]
 # Antennas
 # ------------------------------------------------------------------------------
 
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 check_antennas -report_file $out/antenna.rpt

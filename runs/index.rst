@@ -43,6 +43,18 @@ c03    8465851  tree with early leaves      -1.136    -32.3       -2.599     n/a
                 delayed (before repair)
 f01    5e5d7b6  GDS and whole sign-off run  -6.614    -192        +0.003     0         0      1,382,600      first_pass.rst
                 (sign-off, extracted)                                                    (cells)
+p09    86c88a4  detailed placement, 500 um  -0.252    -1.32       -0.318     n/a       n/a    not recorded   closure.rst
+                channel, no channel unit
+                under the inner row
+c04    78ab779  tree on p09, late macros    -0.208    -4.36       +0.085     n/a       n/a    not recorded   closure.rst
+                trimmed, leaves padded
+                (after post-tree repair)
+g09    78ab779  global route of c04         -0.11     not read    not read   0         n/a    not recorded   closure.rst
+                (guides read again)
+p10    babdb3a  detailed placement, named   -2.463    -207        -0.326     n/a       n/a    not recorded   closure.rst
+                flops, 500 um channel
+p11    0efa3c4  detailed placement, named   -0.594    -1.88       -0.314     n/a       n/a    not recorded   closure.rst
+                flops, 540 um channel
 =====  =======  ==========================  ========  ==========  =========  ========  =====  =============  ===============================
 
 The DRC column of f01 counts the router's own markers; the sign-off

@@ -1,0 +1,212 @@
+.. ============================================================================
+.. closure.rst        Bank channel, clock tree and synthesis runs
+.. ============================================================================
+
+=========================================
+Run Record: Bank Channel and Clock Trees
+=========================================
+
+The first full pass (f01, runs/first_pass.rst) lost 6.6 ns at the slow
+corner on nets that went round the inner macro row, since a third of the
+rotator and a quarter of the resizer were placed south of it. The runs
+below redesigned the floorplan, the clock tree steps and the synthesis
+script. Each was made in the flow's own build folder with eight threads.
+
+p09: bank channel
+=================
+
+The placed area of every unit and its share on each side of the inner row
+are written by ``scripts/unit_report.py``. The columns give the share south
+of the row, the part of it under the row (east of the passage, where wires
+to the channel go round the row's ends), the share at the row's height (the
+passage) and the share north of it. The f02 database before the change
+gives these lines:
+
+::
+
+   unit                      area um2   south   under     row   north
+   u_transform.u_resizer       409559   22.0%   10.1%   16.7%   61.2%
+   u_transform.u_rotator       254617   41.4%   41.4%   -0.0%   58.6%
+
+The channel was 350 um high, 0.77 mm2 over the core width, for 0.66 mm2 of
+channel units, a local density of 0.86, so the placer spilled them south.
+The channel is now sized in the floorplan from the scan-replaced area of
+the transform units and the fill writer and their spare groups, at a local
+density of 0.60 over the core width less two halos, which gives 500 um
+(macro stage: ``bank channel 1161976 um2 for 657892 um2 of units and 17690
+um2 of spares, density 0.581``). The inner row moved 157 um south, and the
+south band keeps about 30% density.
+
+Three ways of keeping the channel units in the channel were tried.
+
+* The placer's regions (an exclusive region over the channel, a group of
+  the channel cells) stop with ``GPL-0305 RePlAce diverged``. The region is
+  reported with ``Fixed instances area: 1225912`` against ``Region area:
+  1161975``, a utilization of ``-1294.914 %``, whatever the box, so the
+  fixed area is not clipped to the region.
+* A second placement of the channel cells alone, with the other cells held
+  and blockages over the rest of the core, first overcounted (``GPL-0301
+  Utilization 104.749 % exceeds 100%``, held cells under the blockages
+  counted twice) and, with per-tile blockages sized to the free row area,
+  stayed at an overflow of 0.366 for 2,000 iterations and diverged.
+* After one global placement with the 500 um channel, only 4.6% of the
+  resizer and 7.1% of the rotator lay south of the row. Those cells under
+  the row are mirrored into the channel above it, which keeps their
+  clusters together (1,368 cells, 25,483 um2), and legalized with the spare
+  groups. A first try that spread them at random over the channel's lower
+  half split a multiplier of resizer lane 3 over 400 um and left -0.81 ns
+  at placement.
+
+The detailed placement of the mirrored run gives:
+
+::
+
+   unit                      area um2   south   under     row   north
+   u_transform.u_resizer       377477    1.9%    0.0%   12.6%   85.5%
+   u_transform.u_rotator       236260    0.1%    0.1%    0.0%   99.9%
+   u_transform.u_read_seq       13120    0.0%    0.0%    0.2%   99.8%
+   u_front.u_fill_writer        41214   59.0%    0.1%   30.2%   10.8%
+
+``scripts/check_floorplan.py`` now fails where a register of a channel unit
+lies under the inner row (2,000 on f02) and passes on p09. The placed WNS
+is -0.252 ns on 9 endpoints (p08: -0.336 ns), the worst the decoder's
+second cycle into the DT1 address.
+
+A third setup repair round after removing chains of ``rebuffer`` cells,
+which ``signoff help closing`` reports as a cure, made the decoder path
+worse (-1.14 ns against -0.25 ns) and was dropped.
+
+g09: global route of c04
+========================
+
+Global routing of c04 ended with no overflow (Metal2 40.6%, Metal3 41.6%
+used) in under two minutes, against 25 minutes for f01. The stage's own
+report after repair and antenna diodes read -4.922 ns, but the saved
+database with its guides read again gives -0.110 ns on 3 endpoints of
+resizer lane 3 and the write register, within the -0.2 ns at which
+detailed routing may start. The stage's report of the clock reads 0.661 ns
+of skew (2.195 to 2.855 ns) where placement parasitics read 0.404 ns, and
+the session that reads the guides again 0.806 ns, with the earliest sinks
+on clock nets that have no guides of their own. The trees are therefore
+judged again on the extracted layout, where the ECO stage delays early
+leaves once more. The run was stopped in detailed routing when the netlist
+changed.
+
+p10 and p11: frozen netlist with named flops
+============================================
+
+The synthesis of ``flow/synth.tcl`` was changed for the ``rtl`` check
+(section below), which added 1,142 cells and 2.4% of area. With the 500 um
+channel this gave a channel density of 0.598 (limit 0.60). The setup repair
+met -0.935 ns, but the legalization after it moved cells by up to 167 um
+and the placed WNS was -2.463 ns, on chains of ``rebuffer`` cells through
+the read sequencer (p10). The channel was widened to 540 um, a density of
+0.551, with the south band still at about 30%. In p11 the repair met
++0.043 ns and the legalization after it moved cells by up to 66 um, for a
+placed WNS of -0.594 ns on 9 endpoints of the read sequencer and the tile
+buffer's bank state, which the repairs after the tree take on.
+
+Spare groups are now seeded in each of the 310 tiles that have a tenth or
+more of their area in rows, legalized once and then held FIRM. None left its
+tile.
+
+Placement wire estimate
+=======================
+
+``scripts/rc_correlation.tcl`` compares the wire capacitance of the placement
+estimate with the extraction on the longest nets. On the f02 database, 22
+of the 40 longest nets had 1.5 to 2.7 times the estimated capacitance after
+extraction, and the straight ones 0.6 to 1.0 times:
+
+::
+
+   net                                 span_um  cap_place   cap_extr  ratio
+   _00116_                                1998    345.8fF    200.6fF   0.58
+   u_front.u_fill_writer.fill_value[9]    1443    249.7fF    491.2fF   1.97
+   net32710                               1375    249.8fF    670.3fF   2.68
+   worst setup slack, slow corner: placement estimate -1.165 ns, extracted -6.614 ns
+
+The estimate per micrometre is at or above the extraction for straight
+nets, and the error came from routes that detour round the inner row. The
+wire resistance and capacitance of the estimate are therefore left at the
+platform's values, and the floorplan removes the detours.
+
+c04: clock tree
+===============
+
+The tree steps of c03 ran away on the p09 placement:
+
+::
+
+   early leaves, round 0: 2083 buffers, floor 2.733 ns
+   early leaves, round 1: 4223 buffers, floor 2.972 ns
+   early leaves, round 2: 3730 buffers, floor 3.160 ns
+
+Each early leaf got a fixed count of buffers at 0.1 ns each, but a buffer
+adds 0.1 to 0.2 ns, so padded leaves overshot and raised the latest sink.
+The latest sinks were the south-row macros (QT 2.941 ns, EC 2.954 ns), which
+the tree builder pads with chains of delay buffers. The stage now removes
+the delay buffer nearest to a macro clock pin that arrives more than
+0.02 ns after the 99th percentile of all sinks, while all sinks below that
+buffer are late, and then gives each leaf whose sinks arrive more than
+0.30 ns before the 99th percentile one buffer a round. The table gives the
+tree at the slow corner on placement parasitics.
+
+===========================  =========  =========  =========  =========
+Point                        Min (ns)   Mean (ns)  Max (ns)   Skew (ns)
+===========================  =========  =========  =========  =========
+after the tree builder       2.372      2.635      2.941      0.569
+after the tree steps         2.483      2.653      2.905      0.421
+after post-tree repair       2.460      2.624      2.864      0.404
+===========================  =========  =========  =========  =========
+
+The band means were 2.601 and 2.657 ns, so no band padding was needed; the
+``axil_clk`` tree took 11 buffers at its port, and 2 delay buffers and 18
+leaf buffers were changed. After the post-tree repair the WNS was -0.208 ns
+and hold +0.085 ns.
+
+f03: routed layout of p11
+=========================
+
+Run f03 took p11 through the tree (c05), global routing, detailed routing
+(0 violations after 64 iterations), three antenna rounds (48, then 5, then
+1 net, then none) and the ECO stage. Global routing, with its guides read
+again, gave -0.187 ns at the slow corner, but the extraction in the ECO
+stage read -4.893 ns on 951 endpoints:
+
+::
+
+   worst slack max -4.893
+   tns max -1202.399
+   worst slack min -0.472
+
+The worst path, into the resizer's operand mode register, loses 3.9 ns in
+one ``sg13g2_nand2_1`` whose net (two pins 172 um apart) was routed over
+1,977 um with 0.477 pF. Of 71,682 routed nets, 35 are longer than 300 um and
+more than four times their half perimeter, and 29 of those lie between
+y = 890 and 1,000 um and x = 1,400 and 1,700 um, just above the pin edge of
+TB1a, where the bank's buses and the channel logic meet. One of them is a
+leaf clock net of the north band (2,652 um for a half perimeter of 265 um).
+
+::
+
+   routed  hpwl  net                        y um        x um
+     2970   628  _00034_                    297-920     1419-1423
+     2744   167  _05751_                    913-920     1490-1649
+     2652   265  clknet_4_10_0_clk_north_regs  913-943  1406-1641
+     2574   210  _37569_                    913-936     1469-1656
+
+Global routing does not see these detours, so neither the repair at global
+route nor the placement estimate can.
+
+A first ECO stage of f03 also delayed early clock leaves on the extracted
+parasitics, since the extracted trees spread wider than the estimated ones
+(99th percentile 2.606 ns, and leaves below 2.306 ns). It added 1,157 and
+then 621 buffers, and after the repair the legalization moved cells by up
+to 358 um, so the fresh global route stopped with ``GRT-0116 Global routing
+finished with congestion``. The step was taken out again and the ECO stage
+rerun as in f02. The cause is the pin access of the
+inner row's pin edge under the densest part of the channel. The next
+floorplan step is a keep-out band above the TB1 pin edges wider than the
+20 um halo, or a partial placement blockage there, judged by the routed
+length of the nets along that edge.
