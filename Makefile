@@ -29,6 +29,10 @@ all: place
 STAGES := floorplan macros pins pdn global_place spares scan detail_place \
           cts post_cts global_route detail_route antenna eco fill final
 
+# The ECO stage stays out of the chain to GDS: on run f03 its fresh global
+# route after repair ended in congestion (GRT-0116), so fill starts from the
+# routed and antenna-repaired database (runs/closure.rst)
+
 previous_floorplan    := synth/sre.v
 previous_macros       := floorplan/sre.odb
 previous_pins         := macros/sre.odb
@@ -43,7 +47,7 @@ previous_global_route := post_cts/sre.odb
 previous_detail_route := global_route/sre.odb
 previous_antenna      := detail_route/sre.odb
 previous_eco          := antenna/sre.odb
-previous_fill         := eco/sre.odb
+previous_fill         := antenna/sre.odb
 previous_final        := fill/sre.odb
 
 timed_floorplan       := $(SDC)
