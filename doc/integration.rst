@@ -77,17 +77,18 @@ pins. Inside the block both trees start there. Insertion delay is at most
 
 The chip must allow for the insertion delay that the final clock check of
 the release run measures. That check counts from the input of the
-``sg13g2_buf_4`` that the SDC places at each clock pin. The figures so far
-are those of run f01, given in the following table.
+``sg13g2_buf_4`` that the SDC places at each clock pin. The figures of the
+release run f03 are given in the following table.
 
 =======  ================  =========
 Corner   Insertion delay   Skew
 =======  ================  =========
-slow     2.718 ns          0.734 ns
-fast     1.274 ns          0.336 ns
+slow     3.006 ns          1.189 ns
+fast     1.680 ns          0.807 ns
 =======  ================  =========
 
-The skew of run f01 misses the limit at the slow corner. The Liberty views
+Both figures of f03 miss the limits at the slow corner, and the skew at the
+fast one, so the block is not signed off. The Liberty views
 carry the insertion delay of their own database as the clock pins'
 ``min_clock_tree_path`` and ``max_clock_tree_path``, counted from the pin
 itself with no driving cell.

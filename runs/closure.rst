@@ -210,3 +210,28 @@ inner row's pin edge under the densest part of the channel. The next
 floorplan step is a keep-out band above the TB1 pin edges wider than the
 20 um halo, or a partial placement blockage there, judged by the routed
 length of the nets along that edge.
+
+The sign-off run on the GDS of f03, made from the antenna-repaired database
+without the ECO stage, gives the following.
+
+=======================================  ==================  ==================
+Check                                    f01                 f03
+=======================================  ==================  ==================
+setup, slow corner (func)                -6.61 ns, 310       -5.94 ns, 922
+setup, typical corner                    -0.15 ns, 2         -0.028 ns, 5
+hold, fast corner                        met                 -0.42 ns, 34
+slew / capacitance pins over (slow)      463 / 97            1,079 / 68
+antenna                                  1 net               pass
+rtl                                      fail                pass
+clock skew / insertion (slow, own)       0.734 / 2.718 ns    1.189 / 3.006 ns
+spare groups (own)                       256 of 282 tiles    282 of 287 tiles
+channel registers under the inner row    2,000               0
+=======================================  ==================  ==================
+
+The rtl check now proves all 10,013 registers. Routing, LVS, equivalence,
+crossings, placement, grid, power and the constraint checks pass. Without
+repair after detailed routing, the detours above TB1a set the setup, slew,
+hold and clock figures. On the extraction the clock sinks span 1.969 to
+2.606 ns from the 1st to the 99th percentile; the latest, up to 3.006 ns,
+are read sequencer registers on a detoured leaf net, and the earliest DT0's
+clock pin (1.817 ns) and encoder registers.

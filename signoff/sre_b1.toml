@@ -86,11 +86,6 @@ reason = "axil_clk-domain reset, released by a synchronizer in each domain"
 # ------------------------------------------------------------------------------
 
 [[allow]]
-what   = "constant_output"
-names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
-reason = "the block answers OKAY or SLVERR only, so bit 0 of each response is always 0"
-
-[[allow]]
 what   = "unread_input"
 names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are 32-bit words, and the byte offset within a word is ignored"
