@@ -55,6 +55,8 @@ p10    babdb3a  detailed placement, named   -2.463    -207        -0.326     n/a
                 flops, 500 um channel
 p11    0efa3c4  detailed placement, named   -0.594    -1.88       -0.314     n/a       n/a    not recorded   closure.rst
                 flops, 540 um channel
+f03    babf6fa  GDS, no ECO stage, whole  -5.938    -1,782      -0.423     0         0      1,406,751      closure.rst, b1.rst
+                sign-off run (extracted)                                                   (cells)
 =====  =======  ==========================  ========  ==========  =========  ========  =====  =============  ===============================
 
 The DRC column of f01 counts the router's own markers; the sign-off
