@@ -30,10 +30,11 @@ trial.
 Sign-off of B1
 ==============
 
-The sign-off run of ``signoff/sre_b1.toml`` on the B1 GDS passes frozen
+The sign-off run of ``signoff/sre_b1.toml`` on the B1 GDS ends in SIGNOFF
+FAIL with 21 checks passed. It passes frozen
 (no cell added, moved, resized or removed; base layers, pins and outline of
-B0), equiv and rtl against the patched RTL, antenna, routing and the
-constraint checks. The bench passes the b1 run and every run but scales,
+B0), equiv and rtl against the patched RTL, DRC, LVS, IR drop, antenna,
+routing and the constraint checks. The bench passes the b1 run and every run but scales,
 which misses the resize rate as for B0. Slack, slew, capacitance and two
 spare tie nets' parasitics carry the misses of the B0 layout, and one
 fanout is new: the register file's reset buffer ``fanout25393`` drives 10
