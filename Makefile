@@ -29,11 +29,8 @@ all: place
 STAGES := floorplan macros pins pdn global_place spares scan detail_place \
           cts post_cts global_route detail_route antenna extract eco fill final
 
-# The extraction and ECO stages stay out of the chain to GDS. On run f03 the
-# ECO's fresh global route after repair ended in congestion (GRT-0116), and
-# its incremental form, which reroutes only the touched nets, left 53,569
-# router violations after the first pass on the f03 database (run e02). Fill
-# starts from the routed and antenna-repaired database (runs/closure.rst).
+# The ECO stage repairs on the extracted parasitics and reroutes only the
+# nets that it touched (runs/closure.rst, e03).
 
 previous_floorplan    := synth/sre.v
 previous_macros       := floorplan/sre.odb
@@ -50,7 +47,7 @@ previous_detail_route := global_route/sre.odb
 previous_antenna      := detail_route/sre.odb
 previous_extract      := antenna/sre.odb
 previous_eco          := extract/sre.odb
-previous_fill         := antenna/sre.odb
+previous_fill         := eco/sre.odb
 previous_final        := fill/sre.odb
 
 timed_floorplan       := $(SDC)
@@ -64,6 +61,7 @@ timed_eco             := $(SDC)
 sourced_cts           := scripts/clock_report.tcl
 sourced_post_cts      := scripts/clock_report.tcl
 sourced_global_route  := scripts/clock_report.tcl
+sourced_eco           := scripts/clock_report.tcl
 sourced_final         := scripts/def_to_gds.py
 
 define stamp
@@ -86,6 +84,14 @@ $(foreach stage,$(STAGES),$(eval $(call stage_stamp,$(stage))))
 
 $(FLOW_BUILD)/%/sre.odb: $(FLOW_BUILD)/%/inputs.sha
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(FLOW_BUILD)/$*/$*.log flow/$*.tcl
+
+# Two ECO rounds, the second on the extraction of the first: on f06 the
+# first left the clock spread at 0.608 ns and the second took it to 0.545
+$(FLOW_BUILD)/eco/sre.odb: $(FLOW_BUILD)/eco/inputs.sha
+	ECO_INPUT=extract ECO_OUTPUT=eco/round1 \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(FLOW_BUILD)/eco/round1.log flow/eco.tcl
+	ECO_INPUT=eco/round1 ECO_OUTPUT=eco \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(FLOW_BUILD)/eco/eco.log flow/eco.tcl
 
 synth:        $(FLOW_BUILD)/synth/sre.v
 floorplan:    $(FLOW_BUILD)/floorplan/sre.odb

@@ -550,9 +550,37 @@ clusters of 8. The earlier band root then gets buffers ahead of it until
 the mean arrivals of the two bands meet, the ``axil_clk`` tree is padded at
 its port to the mean arrival of ``clk``, and every leaf driver whose sinks
 arrive more than 0.30 ns before the 99th percentile of all sinks is
-delayed. Insertion delay
+delayed. The DT0 and DT1 clock pins get buffers of their own up to the mean
+arrival, since the decoder's second cycle ends at their address inputs and
+their reads have time to spare. Insertion delay
 is at most 3.0 ns and skew at most 0.6 ns, macro clock pins included and
 across both trees.
+
+The extracted trees spread wider than the estimated ones, so the ECO stage
+adjusts them twice more on the extraction of the routed block. A leaf
+driver with a sink more than 0.54 ns before the latest sink gets a buffer
+ahead of it, and a DT clock pin whose address inputs still miss setup is
+delayed by up to four buffers, while its read keeps 0.3 ns of slack and it
+stays before the latest sink.
+
+11.5 Parasitic estimates
+------------------------
+
+The flow's estimates and its extraction use the same RC as the sign-off
+extraction, as listed in the following table. The platform's own figures
+take 2 ohm a via and nominal capacitance at every corner, and with them
+run f06 read -0.43 ns of setup slack at global route against -1.74 ns at
+sign-off.
+
+==========================  ==============================================
+Item                        Value
+==========================  ==============================================
+Cut resistance              the technology LEF's, 20 ohm a via on Via1 to
+                            Via4 (2 ohm in the platform's estimate)
+Capacitance, slow corner    1.12 times nominal
+Capacitance, fast corner    0.88 times nominal
+Wire resistance             nominal at both corners
+==========================  ==============================================
 
 12 Test
 =======

@@ -356,6 +356,45 @@ puts "late macros: $removed delay buffers removed"
 delay_early_leaves [expr {[percentile [sink_times] 0.99] - 0.30e-9}] 4 clk_delay
 
 # ------------------------------------------------------------------------------
+# Decode tables
+# ------------------------------------------------------------------------------
+
+# The decoder's second cycle ends at a DT address, while the DT read into
+# its capture register has about 1 ns to spare, and both DT clock pins
+# arrived 0.35 ns and more before the registers (f04). Each DT clock pin gets
+# a buffer of its own until it reaches the mean arrival of all sinks.
+proc pin_arrival {name} {
+  foreach entry [sink_times] {
+    if {[get_full_name [lindex $entry 1]] eq $name} {
+      return [lindex $entry 0]
+    }
+  }
+  error "no clock arrival at $name"
+}
+
+set times  [lmap entry [sink_times] {lindex $entry 0}]
+set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+foreach {name pattern master} $macros {
+  if {$name ni {dt0 dt1}} {
+    continue
+  }
+  set macro [$block findInst [lindex [lsearch -inline -all -glob [lmap inst [$block getInsts] {$inst getName}] $pattern] 0]]
+  set pin "[$macro getName]/A_CLK"
+  for {set pad 0} {$pad < 4} {incr pad} {
+    if {[pin_arrival $pin] >= $target - 0.05e-9} {
+      break
+    }
+    lassign [pin_at [$macro findITerm A_CLK]] x y
+    insert_buffer -net [get_nets -of_objects [get_pins $pin]] -buffer_cell sg13g2_buf_4 \
+      -load_pins [get_pins $pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name clk_${name}_pad$pad -net_name clk_${name}_pad$pad
+    estimate_parasitics -placement
+  }
+  puts [format "clk %s: %d buffers, arrival %.3f ns against a mean of %.3f ns" $name $pad \
+    [expr {[pin_arrival $pin] * 1e9}] [expr {$target * 1e9}]]
+}
+
+# ------------------------------------------------------------------------------
 # Legalize
 # ------------------------------------------------------------------------------
 

@@ -1,13 +1,17 @@
 # ==============================================================================
-# eco.tcl        Timing and slew repair on the routed block
+# eco.tcl        Timing, slew and clock repair on the routed block
 # ==============================================================================
 
 source flow/settings.tcl
+source scripts/clock_report.tcl
 set_thread_count $threads
-set out $build/eco
+
+# A round reads a routed database with its extraction and writes both again
+set input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "extract"}]
+set out    $build/[expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
 file mkdir $out
 
-read_db $build/extract/$design.odb
+read_db $build/$input/$design.odb
 load_timing
 set ::clock_tree_built 1
 read_sdc constraints/sre_func.sdc
@@ -24,33 +28,33 @@ set_global_routing_layer_adjustment Metal5 0.1
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# One extraction model serves both corners. Nets that the repair changes
-# have no parasitics until the final extraction (EST-0027), and no net can
-# be rebuffered over extracted parasitics (RSZ-0075), so the repair here
+# Nets that the repair changes have no parasitics until the final extraction
+# (EST-0027), and no net can be rebuffered over extracted parasitics
+# (RSZ-0075), so long nets are buffered by hand below and the repair
 # resizes cells and adds hold buffers.
-foreach {corner cell_corner sram_corner} $corners {
-  read_spef -corner $corner $build/extract/$design.spef
+foreach {corner scale} $rc_scale {
+  read_spef -corner $corner $build/$input/$design.$corner.spef
 }
 
-report_worst_slack -max -digits 3 > $out/timing_before.rpt
-report_tns -digits 3 >> $out/timing_before.rpt
-report_worst_slack -min -digits 3 >> $out/timing_before.rpt
-report_tns -min -digits 3 >> $out/timing_before.rpt
-report_check_types -max_slew -max_capacitance -violators >> $out/timing_before.rpt
+proc report_state {file} {
+  report_worst_slack -max -digits 3 > $file
+  report_tns -digits 3 >> $file
+  report_worst_slack -min -digits 3 >> $file
+  report_tns -min -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -violators >> $file
+  report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $file
+  report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $file
+  report_checks -path_delay max -corner slow -digits 3 >> $file
+}
+
+report_state $out/timing_before.rpt
+report_clock_insertion $out/clock_before.rpt
 puts [exec head -4 $out/timing_before.rpt]
 
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-
-# The routed block is kept. Cells that the repair leaves as they were are
-# locked for legalization, so only new and resized cells move, and only the
-# nets on those cells lose their wires. Rerouting every net from a fresh
-# global route instead ended in congestion on run f03 (GRT-0116).
 set block [ord::get_db_block]
 set cells_before {}
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 
 proc net_pins {net} {
@@ -68,22 +72,153 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# ------------------------------------------------------------------------------
+# Early clock leaves
+# ------------------------------------------------------------------------------
+
+# The extracted trees spread wider than the estimated ones (0.36 ns after
+# the tree, 0.73 ns extracted on f05). A leaf with a sink more than the
+# spread below the latest sink gets one buffer ahead of its clock input.
+set clock_spread 0.54e-9
+set earliest {}
+foreach entry [sink_times] {
+  lassign $entry time pin
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [[$iterm getInst] getName]
+      if {![dict exists $earliest $leaf] || $time < [dict get $earliest $leaf]} {
+        dict set earliest $leaf $time
+      }
+    }
+  }
+}
+set latest [lindex [sink_times] end 0]
+set delayed 0
+dict for {leaf time} $earliest {
+  if {$time >= $latest - $clock_spread} {
+    continue
+  }
+  set driver [$block findInst $leaf]
+  set input  [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+  set index  0
+  while {[$block findInst eco_clock_$index] ne "NULL" || [$block findNet eco_clock_$index] ne "NULL"} {
+    incr index
+  }
+  lassign [$driver getLocation] x y
+  insert_buffer -net [get_nets -of_objects [get_pins $leaf/$input]] -buffer_cell sg13g2_buf_2 \
+    -load_pins [get_pins $leaf/$input] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name eco_clock_$index -net_name eco_clock_$index
+  incr delayed
+}
+puts "eco clock leaves: $delayed buffers, latest sink [format %.3f [expr {$latest * 1e9}]] ns"
+
+# ------------------------------------------------------------------------------
+# Decode tables
+# ------------------------------------------------------------------------------
+
+# The decoder's second cycle ends at a DT address and misses first, while
+# the DT read into its capture register has time to spare. Such a DT clock
+# pin gets a buffer of its own a round, as long as the read keeps 0.3 ns and
+# the pin stays before the latest sink.
+set arrivals {}
+foreach entry [sink_times] {
+  dict set arrivals [get_full_name [lindex $entry 1]] [lindex $entry 0]
+}
+foreach {name pattern master} $macros {
+  if {$name ni {dt0 dt1}} {
+    continue
+  }
+  set macro [lindex [lsearch -inline -all -glob [lmap inst [$block getInsts] {$inst getName}] $pattern] 0]
+  set clock_pin $macro/A_CLK
+  for {set pad 0} {$pad < 4} {incr pad} {
+    set inputs  [get_pins [list $macro/A_ADDR* $macro/A_MEN $macro/A_REN]]
+    set address [tcl::mathfunc::min {*}[lmap pin $inputs {get_property $pin slack_max}]]
+    set read    [tcl::mathfunc::min {*}[lmap pin [get_pins $macro/A_DOUT*] {get_property $pin slack_max}]]
+    if {$address >= 0.0 || $read < 0.3 || [dict get $arrivals $clock_pin] + 0.15e-9 * ($pad + 1) > $latest} {
+      break
+    }
+    lassign [[[$block findInst $macro] findITerm A_CLK] getAvgXY] found x y
+    set index 0
+    while {[$block findInst eco_${name}_clock_$index] ne "NULL"} {
+      incr index
+    }
+    insert_buffer -net [get_nets -of_objects [get_pins $clock_pin]] -buffer_cell sg13g2_buf_4 \
+      -load_pins [get_pins $clock_pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_${name}_clock_$index -net_name eco_${name}_clock_$index
+  }
+  puts [format "eco %s clock: %d buffers, address slack %.3f ns, read slack %.3f ns" $name $pad $address $read]
+}
+
+# ------------------------------------------------------------------------------
+# Long nets
+# ------------------------------------------------------------------------------
+
+# A gate that ends up on a long route (round a macro row, 270 fF behind an
+# sg13g2_o21ai_1 on f06) gets a buffer at its output where it sits on a
+# failing path or its slew nears the limit.
+set buffered 0
+set index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {[$master isBlock] || [[$driver getInst] isDoNotTouch]} {
+    continue
+  }
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set slew [get_property $pin slew_max]
+  if {$slew < 1.0 || ($slew < 2.0 && [get_property $pin slack_max] > 0.0)} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  while {[$block findInst eco_long_$index] ne "NULL" || [$block findNet eco_long_$index] ne "NULL"} {
+    incr index
+  }
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name eco_long_$index -net_name eco_long_$index
+  incr buffered
+}
+puts "eco long nets: $buffered buffered"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
 # Shift paths get hold repair too
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 repair_design
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 4 -sequence "sizeup,swap"
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# ------------------------------------------------------------------------------
+# Legalize
+# ------------------------------------------------------------------------------
+
+# Cells that the repair left as they were are locked, so only new and
+# resized cells move and only their nets lose their wires. Rerouting every
+# net from a fresh global route instead ended in congestion on run f03
+# (GRT-0116).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [dict get $cells_before $name] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] in {PLACED FIRM}} {
     lappend locked $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
@@ -95,15 +230,13 @@ foreach {inst status} $locked {
 }
 check_placement -verbose
 
-set moved [expr {[llength [$block getInsts]] - [llength $locked] / 2}]
-puts "eco cells: $moved new or resized of [llength [$block getInsts]]"
+set changed [expr {[llength [$block getInsts]] - [llength $locked] / 2}]
+puts "eco cells: $changed new or resized of [llength [$block getInsts]]"
 
 # ------------------------------------------------------------------------------
 # Touched nets
 # ------------------------------------------------------------------------------
 
-# A net is routed again when its pins changed or one of its cells is new
-# or resized
 set unlocked {}
 foreach inst [$block getInsts] {
   dict set unlocked [$inst getName] 1
@@ -117,9 +250,8 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set pins [net_pins $net]
   set touched [expr {![dict exists $pins_before [$net getName]]
-                     || [dict get $pins_before [$net getName]] ne $pins}]
+                     || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
   foreach iterm [$net getITerms] {
     if {[dict exists $unlocked [[$iterm getInst] getName]]} {
       set touched 1
@@ -162,33 +294,29 @@ check_antennas -report_file $out/antenna.rpt
 set markers [expr {[file exists $out/drc.rpt] ? [llength [regexp -all -inline -line {^violation type} [exec cat $out/drc.rpt]]] : 0}]
 puts "router violations $markers"
 
-# Nets named like an instance (the tree's delay buffers) break the netlist
-# that Verilog readers take, so they get a suffix
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
     $net rename [$net getName]_net
   }
 }
 
-# Written before the extraction, which drops the router's patches
+# Written before the extraction, which rewrites the wires
 write_db $out/$design.odb
 
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
+dict for {layer ohms} [cut_resistances] {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $out/final.spef
-foreach {corner cell_corner sram_corner} $corners {
-  read_spef -corner $corner $out/final.spef
+write_spef $out/$design.spef
+foreach {corner scale} $rc_scale {
+  exec sed -e "1,40s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $out/$design.spef > $out/$design.$corner.spef
+  read_spef -corner $corner $out/$design.$corner.spef
 }
-report_worst_slack -max -digits 3 > $out/timing.rpt
-report_tns -digits 3 >> $out/timing.rpt
-report_worst_slack -min -digits 3 >> $out/timing.rpt
-report_tns -min -digits 3 >> $out/timing.rpt
-report_check_types -max_slew -max_capacitance -violators >> $out/timing.rpt
-report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $out/timing.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $out/timing.rpt
-report_checks -path_delay max -corner slow -digits 3 >> $out/timing.rpt
+report_state $out/timing.rpt
+report_clock_insertion $out/clock.rpt
 puts [exec head -4 $out/timing.rpt]

@@ -7,7 +7,7 @@ set_thread_count $threads
 set out $build/fill
 file mkdir $out
 
-read_db $build/antenna/$design.odb
+read_db $build/eco/$design.odb
 
 # Plain fillers only, since the kit's decap cells break M1.b beside routed
 # Metal1

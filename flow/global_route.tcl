@@ -42,8 +42,16 @@ puts [exec cat $out/timing_routed.rpt]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# repair_design is left out: over the incremental routes it ran for more
-# than 20 minutes without a result, and the tree's repair already met slew
+# Nets that routing made longer than placement estimated, such as those
+# that go round a macro row, are buffered first. Over the incremental routes
+# this repair ran for more than 20 minutes without a result, so it runs on
+# the full route and only the legalization is routed again.
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_design.rpt
+estimate_parasitics -global_routing
+
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 # A hold margin of 0.05 ns left four macro data inputs 0.02 to 0.04 ns

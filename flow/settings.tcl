@@ -44,7 +44,7 @@ proc macro_view {master kind {corner ""}} {
 
 # Liberty of every corner, wire RC and the functional constraints
 proc load_timing {} {
-  global corners macros platform_dir dont_use
+  global corners macros platform_dir dont_use rc_scale
   set names {}
   foreach {corner cell_corner sram_corner} $corners {
     lappend names $corner
@@ -62,7 +62,63 @@ proc load_timing {} {
   }
   read_sdc constraints/sre_func.sdc
   source $platform_dir/setRC.tcl
+  foreach {corner scale} $rc_scale {
+    scaled_rc $platform_dir/setRC.tcl $corner $scale
+  }
   set_dont_use $dont_use
+}
+
+# Sign-off extracts the slow corner at 12% more capacitance than nominal and
+# the fast corner at 12% less. The platform's estimate takes 2 ohm a via,
+# where the kit's technology LEF and the extraction take 20. Run f06 read
+# -0.43 ns at global route and -1.74 ns at sign-off for these two reasons, so
+# the estimates of each corner are scaled alike and the vias get the LEF's
+# figures.
+set rc_scale {slow 1.12 fast 0.88}
+
+proc scaled_rc {file corner scale} {
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} {
+      continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    set index [lsearch -exact $words -capacitance]
+    if {$index >= 0} {
+      lset words [expr {$index + 1}] [expr {[lindex $words [expr {$index + 1}]] * $scale}]
+      {*}$words -corner $corner
+    }
+  }
+  close $channel
+  dict for {layer ohms} [cut_resistances] {
+    if {$layer ne "Cont"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] -corner $corner
+    }
+  }
+}
+
+# Resistance of one cut on each cut layer, in ohm, from the technology LEF
+proc cut_resistances {} {
+  global tech_lef
+  set file [open $tech_lef]
+  set resistances {}
+  set layer ""
+  set cut 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      dict set resistances $layer $ohms
+    }
+  }
+  close $file
+  if {[dict size $resistances] == 0} {
+    error "no cut resistance found in $tech_lef"
+  }
+  return $resistances
 }
 
 # ------------------------------------------------------------------------------

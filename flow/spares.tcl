@@ -82,7 +82,15 @@ set spares {}
 foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $tiles]]] {
   lassign $key column row
   lassign [dict get $tiles $key] area row_x row_y
+  # A tile with less row area holds only slivers beside a macro halo, too
+  # narrow for a group's flop, so it is kept free of cells instead (tile
+  # 21,1 beside OB0 took five cells and no group in run f05)
   if {$area < 0.1 * $tile_area} {
+    set west  [expr {[$core xMin] + $column * $tile}]
+    set south [expr {[$core yMin] + $row * $tile}]
+    odb::dbBlockage_create $block $west $south \
+      [expr {min($west + $tile, [$core xMax])}] [expr {min($south + $tile, [$core yMax])}]
+    puts $report [format "%-16s blocked, %.0f um2 of rows" spare_${column}_$row [expr {$area / $units / $units}]]
     continue
   }
   # At the centre of the tile's cells, or of its rows where it has none

@@ -57,9 +57,17 @@ foreach master [lsort -unique $masters] {
 # Parasitics
 # ------------------------------------------------------------------------------
 
+# As in the flow's extraction: cuts at the technology LEF's resistance, and
+# the capacitance scaled for the corner
+dict for {layer ohms} [cut_resistances] {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $out/${design}_$corner.spef
+write_spef $out/${design}_$corner.nominal.spef
+exec sed -e "1,40s/^\\*C_UNIT .*/*C_UNIT [dict get $rc_scale $corner] PF/" \
+  $out/${design}_$corner.nominal.spef > $out/${design}_$corner.spef
+file delete $out/${design}_$corner.nominal.spef
 read_spef -corner $corner $out/${design}_$corner.spef
 
 # ------------------------------------------------------------------------------

@@ -165,13 +165,17 @@ if {[dict size $spefs]} {
     check 0 "$database is not routed: give CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST, or CLOCK_PARASITICS=placement"
     finish
   }
+  dict for {layer ohms} [cut_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
   write_spef $out/$design.spef
-  foreach corner $corner_names {
-    dict set spefs $corner $out/$design.spef
+  foreach {corner scale} $rc_scale {
+    exec sed -e "1,40s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $out/$design.spef > $out/$design.$corner.spef
+    dict set spefs $corner $out/$design.$corner.spef
   }
-  set parasitics "extracted with IHP_rcx_patterns.rules (one RC model, used at both corners) into $out/$design.spef"
+  set parasitics "extracted with IHP_rcx_patterns.rules, cuts at the technology LEF's resistance, capacitance scaled by corner ($rc_scale), into $out"
 }
 if {$failures} {
   finish

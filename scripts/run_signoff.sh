@@ -34,11 +34,12 @@ step signoff    signoff run signoff/sre.toml -j "$threads"
 step scan_shift python3 scripts/scan_shift.py "$final/sre.odb"
 step reset_x    python3 scripts/reset_x_check.py
 step layout     openroad -python -exit scripts/check_layout.py "$final/sre.odb" "$final/sre.gds"
-step clocks     env CLOCK_DATABASE="$final/sre.odb" THREADS="$threads" \
-                openroad -exit -no_init -threads "$threads" scripts/check_clocks.tcl
-# The rounding carry on the extracted layout, with margin before the base
-# layers are frozen
+# Clocks and the rounding carry on the sign-off run's extraction; the
+# carry with margin before the base layers are frozen
 extracted=build/signoff/sre/parasitics
+step clocks     env CLOCK_DATABASE="$final/sre.odb" THREADS="$threads" \
+                CLOCK_SPEF_SLOW="$extracted/slow_1p08V_125C.spef" CLOCK_SPEF_FAST="$extracted/fast_1p32V_m40C.spef" \
+                openroad -exit -no_init -threads "$threads" scripts/check_clocks.tcl
 step b1_round   env DB="$final/sre.odb" THREADS="$threads" \
                 SPEF_slow="$extracted/slow_1p08V_125C.spef" SPEF_fast="$extracted/fast_1p32V_m40C.spef" \
                 MIN_SETUP_SLACK=0.2 MIN_HOLD_SLACK=0.05 \
