@@ -155,7 +155,8 @@ foreach {name pattern master} $macros {
 
 # A gate that ends up on a long route (round a macro row, 270 fF behind an
 # sg13g2_o21ai_1 on f06) gets a buffer at its output where it sits on a
-# failing path or its slew nears the limit.
+# failing path or its slew passes 1.5 ns. With 2 ns, a flop on f07 kept
+# 318 fF at 2.0 ns against a limit of 300 fF.
 set buffered 0
 set index 0
 foreach net [$block getNets] {
@@ -177,7 +178,7 @@ foreach net [$block getNets] {
   }
   set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
   set slew [get_property $pin slew_max]
-  if {$slew < 1.0 || ($slew < 2.0 && [get_property $pin slack_max] > 0.0)} {
+  if {$slew < 1.0 || ($slew < 1.5 && [get_property $pin slack_max] > 0.0)} {
     continue
   }
   lassign [[$driver getInst] getLocation] x y
