@@ -129,9 +129,9 @@ S1    Halving one axis and doubling the       serious   Partly fixed by the pass
                                                         worked through and not built (14).
 
 S2    The rounding bit is 0 in B0, so the     serious   The carry path stays in the netlist, since    scripts/b1_round_timing
-      carry path it opens in B1 is neither              the bit comes from a kept tie cell. B0        on the extracted f05
-      timed nor repaired before the base                timing with the bit at 1 is checked before    database: +2.299 ns
-      layers are frozen.                                the base layers are frozen.                   setup, +0.363 ns hold
+      carry path it opens in B1 is neither              the bit comes from a kept tie cell. B0        on the extracted f07
+      timed nor repaired before the base                timing with the bit at 1 is checked before    database: +2.320 ns
+      layers are frozen.                                the base layers are frozen.                   setup, +0.407 ns hold
 
 S3    With input DC step 16 and output step   serious   The requantized value is clamped to -1024     steps
       1, neighbouring DC values of -1024 and            to 1023 for DC and -1023 to 1023 for AC

@@ -77,18 +77,18 @@ pins. Inside the block both trees start there. Insertion delay is at most
 
 The chip must allow for the insertion delay that the final clock check of
 the release run measures. That check counts from the input of the
-``sg13g2_buf_4`` that the SDC places at each clock pin. The figures of the
-release run f05 are given in the following table.
+``sg13g2_buf_4`` that the SDC places at each clock pin, on the sign-off
+run's extraction. The figures of the release run f07 are given in the
+following table.
 
 =======  ================  =========
 Corner   Insertion delay   Skew
 =======  ================  =========
-slow     2.574 ns          0.735 ns
-fast     1.182 ns          0.293 ns
+slow     2.688 ns          0.539 ns
+fast     1.156 ns          0.209 ns
 =======  ================  =========
 
-The skew of f05 misses the limit at the slow corner, so the block is not
-signed off. The Liberty views carry the insertion delay of their own
+The Liberty views carry the insertion delay of their own
 database as the clock pins' ``min_clock_tree_path`` and
 ``max_clock_tree_path``, counted from the pin itself with no driving cell.
 
@@ -269,7 +269,7 @@ The two revisions share every mask below Metal1. ``make xor`` compares the
 B1 GDS with the B0 GDS flat, on every layer and datatype below Metal1 that
 either file holds, by number, so a layer unknown to the kit counts as well.
 It fails on any difference there and lists the differences from Metal1 to
-TopMetal2 for information. The result on the databases of run f05 is in
+TopMetal2 for information. The result on the databases of run f07 is in
 runs/b1.rst.
 
 11 Hand-off Views

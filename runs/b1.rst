@@ -1,10 +1,10 @@
 .. ============================================================================
-.. b1.rst        Revision B1 built from the f05 database
+.. b1.rst        Revision B1 built from the f05 and f07 databases
 .. ============================================================================
 
-===================================
-Run Record: Revision B1 (f05-b1)
-===================================
+===========================================
+Run Record: Revision B1 (f05-b1, f07-b1)
+===========================================
 
 Revision B1 was built by ``make b1`` from the final database of run f05
 (flow commit 863f6b5, B1 stage of commit 43a1153). The stage
@@ -83,3 +83,33 @@ differ only where nets were rerouted:
 
 The script fails on a copy of the f02 GDS with one ``sg13g2_nand2_1`` moved
 by 0.48 um (Activ, GatPoly, Cont and pSD differ).
+
+f07-b1
+======
+
+Revision B1 was built again by ``make b1`` from the final database of run
+f07 (flow commit 79fd84c). The stage took the same kinds of cells from the
+groups nearest to their loads:
+
+::
+
+   rounding group  spare_11_1
+   flag group      spare_8_14
+   enable group    spare_7_15
+   reset           net27481
+   round       1 cells  spare_11_1_tiehi0 (sg13g2_tiehi)
+   saturate   13 cells  6 inverters, 2 nand2, 2 mux2, 2 scan flops, 1 tiehi
+   rerouted nets: 26
+   router violations 0
+
+``make xor`` on the f07 pair gives ``XOR PASS: 0 of 11 base layers differ,
+9 metal layers differ (information)``. The rounding carry on the sign-off
+extraction of f07 reads +2.320 ns of setup and +0.407 ns of hold with the
+bit at 1.
+
+The sign-off run of ``signoff/sre_b1.toml`` on the B1 GDS of f07 ends in
+SIGNOFF OPEN with 23 checks passed, frozen, equiv, rtl, DRC, LVS, IR drop,
+antenna and parasitics among them, and no check failed outside the pending
+rows. Open are B0's setup miss (-0.389 ns on 8 endpoints at DT1's address)
+and capacitance miss (317.8 fF at one flop), and the bench, coverage,
+mutant, gate-level and goal checks on the frozen RTL's resize rate.

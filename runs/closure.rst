@@ -398,3 +398,145 @@ minutes on the incremental routes), so a net that grows after the tree is
 not buffered again; a post-route repair would take it, but the ECO stage
 is not usable yet (e02). The own checks, B1 and the views were not run on
 f06 in this session; the release figures stay those of f05.
+Estimate and extraction against sign-off
+========================================
+
+Run f06 read -0.425 ns at the slow corner at the end of global route and
+-1.738 ns at sign-off, through the same net of 271 fF. The flow's own
+extraction of the same layout read -0.794 ns. Two settings made the
+difference. The platform's wire file sets 2 ohm a via with
+``set_layer_rc -via``, which also writes that value into the database's cut
+layers, so the flow's estimates and its extraction took 2 ohm where the
+kit's technology LEF gives 20 (22 for contacts). The sign-off extraction
+sets the LEF's figures and scales the capacitance by corner, as its SPEF
+header shows:
+
+::
+
+   slow_1p08V_125C.spef   *C_UNIT 1.12 PF
+   typ_1p20V_25C.spef     *C_UNIT 1 PF
+   fast_1p32V_m40C.spef   *C_UNIT 0.88 PF
+
+The own extraction of the f06 antenna-repaired database, read again with
+each change, gives the following.
+
+================================================  ==============  ==============
+Own extraction of f06                             Setup (slow)    Hold (fast)
+================================================  ==============  ==============
+as in the flow (2 ohm a via, nominal C)           -0.794 ns       not read
+cuts at the LEF's resistance                      -0.947 ns       not read
+and capacitance 1.12 slow, 0.88 fast              -1.738 ns       +0.022 ns
+sign-off run of f06                               -1.738 ns       +0.016 ns
+================================================  ==============  ==============
+
+The estimates of every stage now take the LEF's cut resistance and the
+scaled capacitance of each corner (specification, section 11.5), and the
+extraction stage writes one SPEF a corner.
+
+e03 and e04: ECO on the f06 extraction
+======================================
+
+With parasitics that match sign-off, the ECO stage was rewritten around
+small changes. A round reads the routed database and its SPEF files, adds a
+buffer ahead of each clock leaf driver with a sink more than 0.54 ns before
+the latest sink, delays a DT clock pin whose address inputs miss setup
+(added after e04), buffers each net whose driver's slew is over 1 ns on a
+failing path or over 2 ns on any, and then resizes cells, swaps pins and
+adds hold buffers. Only new and resized cells move, only their nets lose
+their wires, and the router reroutes them. Run e02 had changed 762 cells
+with buffer moves over a placement estimate; e03 changed 288.
+
+=============================  ==============  ==============  ==============
+Figure (own extraction)        f06             e03 (round 1)   e04 (round 2)
+=============================  ==============  ==============  ==============
+setup, slow (func)             -1.738 ns       -1.018 ns       -0.855 ns
+TNS, slow                      -52.49 ns       -7.78 ns        -6.25 ns
+hold, fast                     +0.022 ns       +0.034 ns       +0.051 ns
+clock skew, slow               0.758 ns        0.608 ns        0.545 ns
+cells changed                  n/a             288             37
+nets rerouted                  n/a             651             181
+router violations at the end   0               0               0
+=============================  ==============  ==============  ==============
+
+In e03 the detailed router ended its first pass with 5 violations and
+none after three minutes, and one antenna round cleared 11 nets. The worst
+endpoint left is DT1's address (the decoder's second cycle), whose read
+into its capture register has 0.68 ns to spare. The stage now runs two
+rounds.
+
+f07: flow at the sign-off RC
+============================
+
+Run f07 is the flow of commit 79fd84c from synthesis to GDS on eight
+threads in one build folder: the estimates at the sign-off RC, a design
+repair on the routed parasitics at global route, the DT clock pins brought
+up to the mean arrival in the tree stage, the tiles with only slivers of
+rows blocked (21,0, 21,1 and 21,4, beside OB0), and the two ECO rounds. The
+post-tree and global-route stages ran while ``scripts/clock_report.tcl``
+held a change to its early-leaf procedure, which those stages do not call;
+the file was put back and their stamps were rewritten to it, so that make
+kept their databases.
+
+The stages report the following at the slow corner. Up to global route the
+figures are estimates, and from the extraction on they come from the
+flow's own extraction, which matched sign-off on f06.
+
+=================================  ==============  ==============  ==========
+Stage                              Setup (ns)      TNS (ns)        Hold (ns)
+=================================  ==============  ==============  ==========
+detailed placement                 -0.403          -2.85           n/a
+after the tree                     -3.763          n/a             -2.685
+post-tree repair                   -0.192          n/a             +0.078
+global route, routed               -2.367          n/a             +0.021
+global route, after repair         -0.276          n/a             +0.081
+extraction of the routed block     -0.727          -11.76          +0.038
+ECO round 1                        -0.527          -3.41           +0.053
+ECO round 2                        -0.389          -1.81           +0.052
+=================================  ==============  ==============  ==========
+
+The global route's repair found 3 slew and 1 capacitance violations, and
+the timing repair left -0.194 ns at DT1's address. Detailed routing ended
+clean in 17 minutes, and two antenna rounds cleared the block. The first
+ECO round added 59 clock leaf buffers, 3 buffers on DT1's clock pin and 39
+on long nets, and changed 166 cells and 415 nets; the second changed 18
+cells and 110 nets. The extracted clock spread after the second round is
+0.539 ns at the slow corner (2.149 to 2.688 ns). DT1's clock pin then
+arrives 0.045 ns before the latest sink, so the stage adds no more buffers
+there, and its address path (the decoder's second cycle, about 9 ns in
+some 40 cells from ``dt0_read_data``) sets the worst slack. The spare stage
+seeded 334 groups, none outside its tile.
+
+Moving the registers that capture the DT reads earlier was worked through
+on the f07 database and not kept. DT0's capture registers already arrive
+at 2.26 to 2.29 ns, 0.12 to 0.15 ns before the mean of all sinks, and DT1's
+clock pin at 2.643 ns, so the path already has 0.36 ns of useful skew. One
+more buffer level (about 0.18 ns) would put the earliest sink near 2.10 ns
+and the spread at the 0.6 ns limit. The decoder's second cycle therefore
+needs fewer levels of logic, which is a change of the RTL.
+
+The whole sign-off run on the GDS of f07 ends in SIGNOFF FAIL. Its slack
+matches the flow's own extraction to the picosecond (-0.38866 ns). The own
+checks ran on the same final database, the clock check on the sign-off
+run's SPEF files.
+
+=======================================  ==================  ==================  ==================
+Check                                    f05                 f06                 f07
+=======================================  ==================  ==================  ==================
+setup, slow corner (func)                -1.117 ns, 123      -1.738 ns, 144      -0.389 ns, 8
+TNS, slow corner                         -37.18 ns           -52.49 ns           -1.81 ns
+setup, typical corner                    met                 met                 +2.054 ns
+hold, fast corner                        -0.020 ns, 4        +0.016 ns           +0.052 ns
+slew / capacitance pins over (slow)      811 / 6             10 / 3              0 / 1
+DRC, LVS, IR, antenna, parasitics        pass                pass                pass
+clock skew / insertion (slow, own)       0.735 / 2.574 ns    not run             0.539 / 2.688 ns
+spare groups (own)                       312 of 313 tiles    not run             312 of 312 tiles
+scan shift, reset, TopMetal2 (own)       pass                not run             pass
+B1 rounding carry, setup / hold (own)    +2.299 / +0.363 ns  not run             +2.320 / +0.407 ns
+=======================================  ==================  ==================  ==================
+
+The f05 and f06 clock figures came from the flow's own extraction with
+2 ohm vias and nominal capacitance; those of f07 from the sign-off SPEF.
+The bench, coverage, mutant and gate-level checks fail on the scales run
+of the frozen RTL, as before. The one capacitance pin is a tile-buffer
+snapshot flop at 318 fF, whose driver slew of 2.0 ns stayed under the ECO
+stage's threshold of that run; the threshold is now 1.5 ns.

@@ -76,6 +76,14 @@ f06    7a63588  GDS, test enables repaired,  -1.738    -52.49      +0.016     0 
 e02    e210870  ECO on f03, touched nets    n/a       n/a         n/a        n/a       53,569 not recorded   closure.rst
                 rerouted (stopped in the
                 router's first pass)
+e03    79fd84c  ECO round on f06, own       -1.018    -7.78       +0.034     n/a       0      not recorded   closure.rst
+                extraction at the sign-off
+                RC
+e04    79fd84c  second ECO round on e03     -0.855    -6.25       +0.051     n/a       0      not recorded   closure.rst
+f07    79fd84c  GDS, estimates at the       -0.389    -1.81       +0.052     0         0      1,447,499      closure.rst, b1.rst
+                sign-off RC, two ECO                                                       (cells)
+                rounds, whole sign-off run
+                (extracted)
 =====  =======  ==========================  ========  ==========  =========  ========  =====  =============  ===============================
 
 The DRC column of f01 counts the router's own markers; the sign-off

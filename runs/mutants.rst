@@ -33,3 +33,13 @@ stuck at 0                                start value, which the bench's runs re
                                           ends at the same cycle count with and without it,
                                           the scales case with 60% output stalls included.
 ========================================  ==============================================
+
+After the held pairs of review case S1 and the bench's new rates case and
+third shortcodes tile, the check caught 30 of 30 mutants over all modules
+and 18 of 20 in control logic (``signoff run signoff/sre.toml --only
+bench,coverage,mutants``). The mutant of the 11-bit limit compare in
+``sre_huff_match.sv``, which survived the bench before that tile, is
+caught by the codes run. The two survivors are the ``wait_valid`` and
+``slot_free[1]`` mutants of the table above (now at
+``sre_read_seq.sv:425``); every bench run, the rate checks of the scales
+run included, passes with each of them.

@@ -2,34 +2,34 @@ name,figure,value
 sre,bench_cycles_per_block,64
 sre,bench_lanes,4
 sre,bench_resize_cycles_per_block,64
-sre,cell_area_um2,1.40675e+06
+sre,cell_area_um2,1.4475e+06
 sre,core_area_um2,4.04465e+06
 sre,die_area_um2,4.13328e+06
 sre,excepted_endpoints,26
 sre,exceptions,4
-sre,hold_slack_ns,-0.020338
+sre,hold_slack_ns,0.052479
 sre,max_delays_ns,4
 sre,period_ns,8.333
-sre,power_mw,87.0644
+sre,power_mw,87.5515
 sre,resize_rate_excess_cycles,0
-sre,setup_slack_ns,-1.11657
+sre,setup_slack_ns,-0.388661
 sre,synth_cells,59202
 sre,timed_endpoints,46461
-sre,wire_length_um,5.14307e+06
+sre,wire_length_um,5.30951e+06
 sre_b1,bench_cycles_per_block,64
 sre_b1,bench_lanes,4
 sre_b1,bench_resize_cycles_per_block,64
-sre_b1,cell_area_um2,1.40675e+06
+sre_b1,cell_area_um2,1.4475e+06
 sre_b1,core_area_um2,4.04465e+06
 sre_b1,die_area_um2,4.13328e+06
 sre_b1,excepted_endpoints,26
 sre_b1,exceptions,4
-sre_b1,hold_slack_ns,-0.020327
+sre_b1,hold_slack_ns,0.052479
 sre_b1,max_delays_ns,4
 sre_b1,period_ns,8.333
-sre_b1,power_mw,87.1546
+sre_b1,power_mw,87.6425
 sre_b1,resize_rate_excess_cycles,0
-sre_b1,setup_slack_ns,-1.11659
+sre_b1,setup_slack_ns,-0.388661
 sre_b1,synth_cells,59147
 sre_b1,timed_endpoints,46473
-sre_b1,wire_length_um,5.14525e+06
+sre_b1,wire_length_um,5.31135e+06
