@@ -119,14 +119,15 @@ The cases of the second reading are given in the following table.
 ====  ======================================  ========  ============================================  ========================
 Id    Failing case                            Severity  Fix or reason for none                        Covered by
 ====  ======================================  ========  ============================================  ========================
-S1    Halving one axis and doubling the       serious   Partly fixed by the pass order (5.3), which   scales, which asserts
-      other takes 512 products a block when             pairs the halves where the doubled axis is    the rate of every pair
-      the doubled halves are not neighbours             horizontal in the output. Still open for      at every rotation and
-      in output order.                                  2 x 1/2 at 90 and 270 degrees and 1/2 x 2     fails on these four
-                                                        at 0 and 180 degrees, which take 128          (a listed miss)
-                                                        cycles a block. Holding the second block
-                                                        in the drained bank or in flip-flops was
-                                                        worked through and not built (14).
+S1    Halving one axis and doubling the       serious   One pass makes both halves of the doubled     scales, which asserts
+      other takes 512 products a block when             axis. Where they are one output row apart     the rate of every pair
+      the doubled halves are not neighbours             (2 x 1/2 at 90 and 270 degrees, 1/2 x 2 at    at every rotation
+      in output order.                                  0 and 180 degrees), both are held in the      (64.00 cycles a counted
+                                                        drained bank in the places of the job's       block at worst on the
+                                                        input blocks and read back into a slot        RTL)
+                                                        when due. The last row pair holds its
+                                                        blocks in the upper half of the bank,
+                                                        which the next fill clears last (5.3, 15).
 
 S2    The rounding bit is 0 in B0, so the     serious   The carry path stays in the netlist, since    scripts/b1_round_timing
       carry path it opens in B1 is neither              the bit comes from a kept tie cell. B0        on the extracted f05

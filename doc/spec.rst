@@ -276,9 +276,25 @@ axis at 90 and 270 degrees). The second pass runs along the other axis. Its
 input is the first pass's result, already rounded and saturated. The order
 is part of the result, since each pass rounds and saturates.
 
-Where the second pass doubles an axis that is horizontal in the output, one
-pass makes both halves, which are neighbours in output order, and every
-product serves both.
+One pass makes both halves of a doubled axis where it is the second pass,
+or where the axis is horizontal in the output, and every product serves
+both. Where the axis is horizontal in the output, the halves are neighbours
+in output order and go straight to rotator slots.
+
+Where it is vertical in the output (2 x 1/2 at 90 and 270 degrees, 1/2 x 2
+at 0 and 180 degrees), the two halves lie one output row (4 blocks) apart.
+Both are then held in the bank being drained, each in the place of one of
+the two input blocks that the job's first pass has just read, and each is
+read back into a free rotator slot when it is due in output order. A held
+row write takes the bank's port ahead of the pass reads, and a read-back
+takes it only when neither a pass read nor the fill writer needs it. In the
+last row pair of a tile, an input block ``b`` below block 32 is replaced by
+block ``63 - b``, which the first row pair has freed, so every block still
+held when the bank is released lies at rows 256 to 511. The bank is
+released once the read-back has reached the tile's last row pair. The fill
+writer of the next tile pauses for each cycle that the held blocks need the
+port, and it clears rows 256 to 511 only after the last of them has been
+read back. Neither the order of the passes nor their rounding changes.
 
 5.4 Product count
 -----------------
@@ -302,15 +318,13 @@ sh         sv          rotation         products    cycles per counted block
 1/2        1/2         any              768         48, held to 64 by the
                                                     decoder (per input block)
 2          1/2         0, 180           256         64
-2          1/2         90, 270          512         128
-1/2        2           0, 180           512         128
+2          1/2         90, 270          256         64
+1/2        2           0, 180           256         64
 1/2        2           90, 270          256         64
 =========  ==========  ===============  ==========  =========================
 
-A pass takes ``8 ceil(32 / LANES)`` cycles. The two mixed cases that need
-512 products a block miss the rate of ``max(64, 256 / LANES)`` cycles: their
-second block of a pair is 4 blocks later in output order, and no store holds
-it. This is a known limitation of revision B0.
+A pass takes ``8 ceil(32 / LANES)`` cycles, and with ``LANES = 4`` every
+scale pair at every rotation takes 64 cycles a counted block.
 
 The resizer flags a saturation whenever a pass output is clipped by
 ``sat12``. The flag is the net ``resize_saturated``, held high for at least two
@@ -648,17 +662,7 @@ antenna rule. The spare flip-flops keep their scan connections.
 14 Known Limitations
 ====================
 
-* The mixed scales 2 x 1/2 at rotation 90 and 270 and 1/2 x 2 at rotation 0
-  and 180 take 128 cycles a block with ``LANES = 4`` (section 5.4), against
-  the 64 of section 8. The second block of a pair is due one output row (4
-  blocks) later, so reaching the rate means holding 4 finished blocks. Held
-  in the slots of the drained bank, they need a copy-back path from the
-  tile-buffer capture registers into the rotator, a fourth rotator slot, and
-  a second reader of the drained bank after the next tile has taken the
-  other bank, since the last row's held blocks are read back 256 to 330
-  cycles after the tile's last pass. Held in flip-flops, they take about
-  2,300 more flip-flops, which the outline limit of section 11.1 does not
-  allow. Neither is built in revision B0.
+No limitation of revision B0 is known.
 
 15 RTL Freeze
 =============
@@ -668,3 +672,16 @@ port word a reset. The frozen design has a die of 2544.48 x 1602.72 um and
 a core of 2525.28 x 1580.04 um. From the freeze on, a change to the RTL
 needs a reason from a report, a review or a failing test, and the commit
 that makes it states that reason.
+
+The changes made after the freeze are given in the following table.
+
+===========================  ==================================================
+Change                       Reason
+===========================  ==================================================
+held pairs (section 5.3) in  Review case S1. The mixed scales 2 x 1/2 at 90
+the read sequencer,          and 270 degrees and 1/2 x 2 at 0 and 180 degrees
+resizer, rotator, tile       took 128 cycles a counted block against the 64
+buffer and fill writer       of section 8, so the scales run of the
+                             testbench failed on them. The results are
+                             unchanged, and no macro or slot is added.
+===========================  ==================================================

@@ -22,7 +22,7 @@
    );
  
    // ==========================================================================
-@@ -370,7 +372,6 @@
+@@ -374,7 +376,6 @@
    logic [1:0]        coef_qout;
    logic [7:0]        coef_width;
    logic [7:0]        coef_height;

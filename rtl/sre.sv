@@ -306,6 +306,8 @@ module sre
   // ==========================================================================
 
   logic         fill_bank_free;
+  logic         fill_hold;
+  logic         fill_upper_hold;
   logic         fill_start;
   snapshot_t    fill_snapshot;
   logic         fill_write;
@@ -346,6 +348,8 @@ module sre
     .qt_address        (dq_qt_address),
     .qt_read_data      (qt_read_data),
     .fill_bank_free    (fill_bank_free),
+    .fill_hold         (fill_hold),
+    .fill_upper_hold   (fill_upper_hold),
     .fill_start        (fill_start),
     .fill_snapshot     (fill_snapshot),
     .fill_write        (fill_write),
@@ -377,6 +381,8 @@ module sre
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .fill_bank_free   (fill_bank_free),
+    .fill_hold        (fill_hold),
+    .fill_upper_hold  (fill_upper_hold),
     .fill_start       (fill_start),
     .fill_snapshot    (fill_snapshot),
     .fill_write       (fill_write),

@@ -18,6 +18,8 @@ module sre_fill_writer (
   output logic          tile_open,
 
   input  logic          fill_bank_free,
+  input  logic          fill_hold,
+  input  logic          fill_upper_hold,
   output logic          fill_start,
   output logic          fill_write,
   output logic [8:0]    fill_address,
@@ -109,7 +111,9 @@ module sre_fill_writer (
   assign clears_done = clear_row[9];
   assign row_cleared = clear_row > {1'b0, head_row};
 
-  // A coefficient waits until its row has been cleared
+  // A coefficient waits until its row has been cleared. The drain side pauses
+  // the writer while it needs the bank's port, and keeps the upper half
+  // uncleared while blocks of the last tile are held there.
   always_comb begin
     do_start = 1'b0;
     do_coef  = 1'b0;
@@ -123,8 +127,8 @@ module sre_fill_writer (
         do_abort = 1'b1;
         pop      = 1'b1;
       end else if (head_coef && !head_written) begin
-        do_coef = row_cleared;
-        pop     = row_cleared && !head_last;
+        do_coef = row_cleared && !fill_hold;
+        pop     = do_coef && !head_last;
       end else if (head_last) begin
         do_done = clears_done;
         pop     = clears_done;
@@ -132,7 +136,8 @@ module sre_fill_writer (
         pop = 1'b1;
       end
     end
-    do_clear = opened && !clears_done && !do_coef && !do_done && !do_abort;
+    do_clear = opened && !clears_done && !do_coef && !do_done && !do_abort && !fill_hold
+            && !(fill_upper_hold && clear_row[8]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

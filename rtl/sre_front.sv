@@ -41,6 +41,8 @@ module sre_front
   input  logic [31:0]   qt_read_data,
 
   input  logic          fill_bank_free,
+  input  logic          fill_hold,
+  input  logic          fill_upper_hold,
   output logic          fill_start,
   output snapshot_t     fill_snapshot,
   output logic          fill_write,
@@ -221,26 +223,28 @@ module sre_front
   logic [4:0] items_in_flight;
 
   sre_fill_writer u_fill_writer (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .write_valid    (write_valid),
-    .write_coef     (write_coef),
-    .write_first    (write_first),
-    .write_last     (write_last),
-    .write_abort    (write_abort),
-    .write_value    (write_value),
-    .write_row      (write_row),
-    .write_lane     (write_lane),
-    .queue_count    (queue_count),
-    .tile_open      (fill_open),
-    .fill_bank_free (fill_bank_free),
-    .fill_start     (fill_start),
-    .fill_write     (fill_write),
-    .fill_address   (fill_address),
-    .fill_data      (fill_data),
-    .fill_mask      (fill_mask),
-    .fill_done      (fill_done),
-    .fill_abort     (fill_abort)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .write_valid     (write_valid),
+    .write_coef      (write_coef),
+    .write_first     (write_first),
+    .write_last      (write_last),
+    .write_abort     (write_abort),
+    .write_value     (write_value),
+    .write_row       (write_row),
+    .write_lane      (write_lane),
+    .queue_count     (queue_count),
+    .tile_open       (fill_open),
+    .fill_bank_free  (fill_bank_free),
+    .fill_hold       (fill_hold),
+    .fill_upper_hold (fill_upper_hold),
+    .fill_start      (fill_start),
+    .fill_write      (fill_write),
+    .fill_address    (fill_address),
+    .fill_data       (fill_data),
+    .fill_mask       (fill_mask),
+    .fill_done       (fill_done),
+    .fill_abort      (fill_abort)
   );
 
   // The decoder registers this with its ready flag, so the count must already

@@ -14,6 +14,18 @@ module sre_read_seq
   output logic        drain_read,
   output logic [8:0]  drain_address,
   output logic        drain_release,
+  input  logic        drain_bank,
+
+  // Held-block port and fill writer pauses
+  input  logic        fill_bank,
+  input  logic        fill_write,
+  output logic        hold_access,
+  output logic        hold_write,
+  output logic        hold_bank,
+  output logic [8:0]  hold_address,
+  output logic        hold_second,
+  output logic        fill_hold,
+  output logic        fill_upper_hold,
 
   // Pass descriptors
   output logic        pass_push,
@@ -22,6 +34,7 @@ module sre_read_seq
   output logic        pass_half,
   output logic [1:0]  pass_dest0,
   output logic [1:0]  pass_dest1,
+  output logic        pass_hold,
   input  logic        pass_done,
 
   // Row returns
@@ -41,6 +54,12 @@ module sre_read_seq
   input  logic        write_valid1,
   input  logic [1:0]  write_store1,
   input  logic [2:0]  write_row1,
+  input  logic        write_hold,
+
+  // Read-back rows into slots
+  output logic        copy_valid,
+  output logic [1:0]  copy_slot,
+  output logic [2:0]  copy_row,
 
   // Emission
   output logic        queue_push,
@@ -85,6 +104,25 @@ module sre_read_seq
   logic [4:0] resized_height;
   logic [4:0] out_width;
   logic [4:0] out_height;
+  logic       tile_bank;
+  logic       release_wait;
+
+  // Read-back of held blocks
+  logic       rb_active;
+  logic       rb_same_tile;
+  logic [3:0] rb_out_row;
+  logic [1:0] rb_out_column;
+  logic       rb_push;
+  logic       rb_tile_end;
+  logic       rb_first;
+  logic       rb_last;
+  logic [1:0] rb_rotate;
+  logic [1:0] rb_plane;
+  logic [1:0] rb_qout;
+  logic [4:0] rb_width;
+  logic [4:0] rb_height;
+  logic       held_write;
+  logic       held_bank;
 
   function automatic logic [4:0] blocks(input logic [1:0] scale);
     case (scale)
@@ -92,6 +130,91 @@ module sre_read_seq
       SCALE_DOUBLE: return 5'd16;
       default:      return 5'd8;
     endcase
+  endfunction
+
+  // Scale pairs whose last pass doubles an axis that is vertical in the output
+  // tile: each job makes the two halves, one output row apart, into held
+  // blocks of the tile buffer
+  function automatic logic held_pairs(input logic [1:0] h, input logic [1:0] v, input logic [1:0] r);
+    logic both;
+    logic first_v;
+    logic final_v;
+    both    = (h != SCALE_ONE) && (v != SCALE_ONE);
+    first_v = ((v == SCALE_HALF) != (h == SCALE_HALF)) ? (v == SCALE_HALF) : !r[0];
+    final_v = !first_v;
+    return both && (final_v ? (v == SCALE_DOUBLE) : (h == SCALE_DOUBLE)) && (final_v != r[0]);
+  endfunction
+
+  // Input blocks of a job, {row0, column0, row1, column1}, from the output
+  // position of its block
+  function automatic logic [11:0] job_inputs(input logic [1:0] h, input logic [1:0] v, input logic [1:0] r,
+                                             input logic [3:0] row, input logic [3:0] column);
+    logic [4:0] width;
+    logic [4:0] height;
+    logic [3:0] resized_r;
+    logic [3:0] resized_c;
+    logic [2:0] row0;
+    logic [2:0] row1;
+    logic [2:0] column0;
+    logic [2:0] column1;
+    width  = blocks(h);
+    height = blocks(v);
+    case (r)
+      2'd1: begin
+        resized_r = 4'(height - 5'd1 - 5'(column));
+        resized_c = row;
+      end
+      2'd2: begin
+        resized_r = 4'(height - 5'd1 - 5'(row));
+        resized_c = 4'(width - 5'd1 - 5'(column));
+      end
+      2'd3: begin
+        resized_r = column;
+        resized_c = 4'(width - 5'd1 - 5'(row));
+      end
+      default: begin
+        resized_r = row;
+        resized_c = column;
+      end
+    endcase
+    case (v)
+      SCALE_HALF: begin
+        row0 = {resized_r[1:0], 1'b0};
+        row1 = {resized_r[1:0], 1'b1};
+      end
+      SCALE_DOUBLE: begin
+        row0 = resized_r[3:1];
+        row1 = resized_r[3:1];
+      end
+      default: begin
+        row0 = resized_r[2:0];
+        row1 = resized_r[2:0];
+      end
+    endcase
+    case (h)
+      SCALE_HALF: begin
+        column0 = {resized_c[1:0], 1'b0};
+        column1 = {resized_c[1:0], 1'b1};
+      end
+      SCALE_DOUBLE: begin
+        column0 = resized_c[3:1];
+        column1 = resized_c[3:1];
+      end
+      default: begin
+        column0 = resized_c[2:0];
+        column1 = resized_c[2:0];
+      end
+    endcase
+    return {row0, column0, row1, column1};
+  endfunction
+
+  // A held block takes the place of one of its job's inputs. In the last row
+  // pair an input in the lower half of the bank is mirrored to the block at
+  // 63 - b, an input of the first row pair, so that every block still held
+  // when the bank is released lies in rows 256 to 511, which the next fill
+  // clears last.
+  function automatic logic [5:0] held_block(input logic [5:0] block, input logic last_pair);
+    return (last_pair && !block[5]) ? ~block : block;
   endfunction
 
   assign resized_width  = blocks(hscale);
@@ -212,6 +335,13 @@ module sre_read_seq
   assign final_double   = final_vertical ? (vscale == SCALE_DOUBLE) : (hscale == SCALE_DOUBLE);
   assign final_pair     = final_double && (final_vertical == rotate[0]);
 
+  // Held pairs step two output rows a job
+  logic hold_mode;
+  logic last_pair;
+
+  assign hold_mode = held_pairs(hscale, vscale, rotate);
+  assign last_pair = 5'(out_row) + 5'd2 == out_height;
+
   // Pass of this step
   logic       step_vertical;
   logic [1:0] step_op;
@@ -236,7 +366,7 @@ module sre_read_seq
       step_op = OP_COPY;
     end else if (axis_half_scale) begin
       step_op = OP_HALVE;
-    end else if (step_final && final_pair) begin
+    end else if (step_final && (final_pair || hold_mode)) begin
       step_op = OP_PAIR;
     end else begin
       step_op = OP_DOUBLE;
@@ -340,14 +470,22 @@ module sre_read_seq
   logic       start;
   logic       last_job;
   logic       job_pair;
+  logic       hold_room;
+  logic       mirror_free;
 
   assign job_pair = final_pair;
-  assign last_job = (5'(out_row) == out_height - 5'd1)
+  assign last_job = (5'(out_row) + (hold_mode ? 5'd2 : 5'd1) == out_height)
                  && (5'(out_column) + (job_pair ? 5'd2 : 5'd1) == out_width);
+
+  // The last row pair writes over inputs of the first, which must have been
+  // read back
+  assign mirror_free = rb_active && rb_same_tile && (rb_out_row >= 4'd2);
 
   always_comb begin
     if (quad && step == 2'd1) begin
       slots_ok = |slot_idle;
+    end else if (step_final && hold_mode) begin
+      slots_ok = hold_room && (!last_pair || mirror_free);
     end else if (step_final && job_pair) begin
       slots_ok = first_found && second_found;
     end else if (step_final) begin
@@ -385,6 +523,9 @@ module sre_read_seq
     if (!step_final) begin
       first_dest  = (step == 2'd1) ? 2'(idle_slot + 2'd1) : STORE_INTERMEDIATE;
       second_dest = first_dest;
+    end else if (hold_mode) begin
+      first_dest  = STORE_INTERMEDIATE;
+      second_dest = STORE_INTERMEDIATE;
     end else if (job_pair && pair_swap) begin
       first_dest  = 2'(second_slot + 2'd1);
       second_dest = 2'(first_slot + 2'd1);
@@ -400,18 +541,24 @@ module sre_read_seq
   assign pass_half     = step_half;
   assign pass_dest0    = first_dest;
   assign pass_dest1    = second_dest;
+  assign pass_hold     = step_final && hold_mode;
 
-  assign queue_push      = start && step_final;
-  assign queue_pair      = job_pair;
-  assign queue_slot      = first_slot;
+  // Blocks of held pairs are queued by the read-back, the others here
+  logic job_push;
+
+  assign job_push = start && step_final && !hold_mode;
+
+  assign queue_push      = job_push || rb_push;
+  assign queue_pair      = !rb_push && job_pair;
+  assign queue_slot      = rb_push ? idle_slot : first_slot;
   assign queue_pair_slot = second_slot;
-  assign queue_first     = (out_row == 4'd0) && (out_column == 4'd0);
-  assign queue_last      = last_job;
-  assign queue_rotate    = rotate;
-  assign queue_plane     = plane;
-  assign queue_qout      = qout;
-  assign queue_width     = {3'd0, out_width};
-  assign queue_height    = {3'd0, out_height};
+  assign queue_first     = rb_push ? rb_first : (out_row == 4'd0) && (out_column == 4'd0);
+  assign queue_last      = rb_push ? rb_last : last_job;
+  assign queue_rotate    = rb_push ? rb_rotate : rotate;
+  assign queue_plane     = rb_push ? rb_plane : plane;
+  assign queue_qout      = rb_push ? rb_qout : qout;
+  assign queue_width     = rb_push ? {3'd0, rb_width} : {3'd0, out_width};
+  assign queue_height    = rb_push ? {3'd0, rb_height} : {3'd0, out_height};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -421,10 +568,20 @@ module sre_read_seq
     end
   end
 
+  // A tile of held pairs may follow one still being read back, and any other
+  // tile waits until the read-back has queued its last block
+  logic tile_start;
+  logic snapshot_held;
+
+  assign snapshot_held = held_pairs(drain_snapshot.hscale, drain_snapshot.vscale, drain_snapshot.rotate);
+  assign tile_start    = !tile_active && drain_ready && !read_busy && !release_wait
+                      && (snapshot_held || !rb_active);
+
   // Job stepping
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_active <= 1'b0;
+      tile_bank   <= 1'b0;
       hscale      <= '0;
       vscale      <= '0;
       rotate      <= '0;
@@ -434,8 +591,9 @@ module sre_read_seq
       out_column  <= '0;
       step        <= '0;
     end else if (!tile_active) begin
-      if (drain_ready && !read_busy) begin
+      if (tile_start) begin
         tile_active <= 1'b1;
+        tile_bank   <= drain_bank;
         hscale      <= drain_snapshot.hscale;
         vscale      <= drain_snapshot.vscale;
         rotate      <= drain_snapshot.rotate;
@@ -454,7 +612,7 @@ module sre_read_seq
           tile_active <= 1'b0;
         end else if (5'(out_column) + (job_pair ? 5'd2 : 5'd1) == out_width) begin
           out_column <= '0;
-          out_row    <= out_row + 4'd1;
+          out_row    <= out_row + (hold_mode ? 4'd2 : 4'd1);
         end else begin
           out_column <= out_column + (job_pair ? 4'd2 : 4'd1);
         end
@@ -472,11 +630,14 @@ module sre_read_seq
       if (emit_start) begin
         pending[emit_start_slot] <= 1'b0;
       end
-      if (start && step_final) begin
+      if (job_push) begin
         pending[first_slot] <= 1'b1;
         if (job_pair) begin
           pending[second_slot] <= 1'b1;
         end
+      end
+      if (rb_push) begin
+        pending[idle_slot] <= 1'b1;
       end
       if (read_finish && read_temp_release) begin
         temporary[read_temp_slot] <= 1'b0;
@@ -502,17 +663,23 @@ module sre_read_seq
         written[s] <= '0;
       end
     end else begin
-      if (start) begin
+      if (start && !pass_hold) begin
         written[first_dest] <= '0;
         if (step_final && job_pair) begin
           written[second_dest] <= '0;
         end
+      end
+      if (rb_push) begin
+        written[2'(idle_slot + 2'd1)] <= '0;
       end
       if (write_valid0) begin
         written[write_store0][write_row0] <= 1'b1;
       end
       if (write_valid1) begin
         written[write_store1][write_row1] <= 1'b1;
+      end
+      if (copy_valid) begin
+        written[2'(copy_slot + 2'd1)][copy_row] <= 1'b1;
       end
     end
   end
@@ -562,15 +729,38 @@ module sre_read_seq
 
   assign source_store = source_second ? read_store1 : read_store0;
 
+  // A held row write takes the drain bank's port before a pass read. A read
+  // of the bank that is due is known from flops alone, so that the read-back
+  // can take the port without waiting for the late row-written flags.
+  logic bank_read_due;
+
+  assign bank_read_due = read_busy && read_from_tb && (read_second || units_open != 3'(UNIT_ENTRIES));
+
   assign read_ok  = read_busy
                  && (read_second || units_open != 3'(UNIT_ENTRIES))
-                 && (read_from_tb || written[source_store][row]);
+                 && (read_from_tb ? !(held_write && held_bank == drain_bank) : written[source_store][row]);
   assign read_now = read_ok;
 
   assign read_finish   = read_now && unit_last_read && (read_unit == last_unit) && (read_line == last_line);
   assign drain_read    = read_now && read_from_tb;
   assign drain_address = {source_second ? read_block1 : read_block0, row};
-  assign drain_release = read_finish && read_tile_last;
+
+  // The bank of a tile of held pairs is released once the read-back has
+  // reached its last row pair, whose blocks stay in the upper half of the bank
+  logic tile_done;
+  logic release_ok;
+
+  assign tile_done     = (read_finish && read_tile_last) || release_wait;
+  assign release_ok    = !hold_mode || (rb_active && rb_same_tile && rb_out_row[3:1] == 3'd7);
+  assign drain_release = tile_done && release_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_wait <= 1'b0;
+    end else begin
+      release_wait <= tile_done && !release_ok;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -615,7 +805,7 @@ module sre_read_seq
     if (start) begin
       read_op             <= step_op;
       read_vertical       <= step_vertical;
-      read_odd_rows_first <= !step_vertical && (first_dest == STORE_INTERMEDIATE);
+      read_odd_rows_first <= !step_vertical && (first_dest == STORE_INTERMEDIATE) && !pass_hold;
       read_from_tb        <= step_from_tb;
       read_block0         <= step_block0;
       read_block1         <= step_block1;
@@ -670,5 +860,221 @@ module sre_read_seq
   assign return_second  = tag_second[1];
   assign return_last    = tag_last[1];
   assign return_from_tb = tag_tb[1];
+
+  // ==========================================================================
+  // Held rows into the tile buffer
+  // ==========================================================================
+
+  // Each pass of a held pair writes both halves, row by row, to two blocks of
+  // its tile's bank. The places are queued at the pass start, since the
+  // next pass may start before the last rows are written.
+  logic [12:0] held_entry [2];
+  logic        held_start_pointer;
+  logic        held_write_pointer;
+  logic [1:0]  held_count;
+  logic        held_pending0;
+  logic        held_pending1;
+  logic        held_request0;
+  logic        held_request1;
+  logic        held_port_free;
+  logic        held_grant0;
+  logic        held_grant1;
+  logic [5:0]  held_first;
+  logic [5:0]  held_second;
+  logic        held_last;
+  logic [6:0]  jobs_written;
+
+  logic [11:0] job_blocks;
+  logic [5:0]  upper_block;
+  logic [5:0]  lower_block;
+
+  assign job_blocks  = job_inputs(hscale, vscale, rotate, out_row, out_column);
+  assign upper_block = held_block(job_blocks[11:6], last_pair);
+  assign lower_block = held_block(job_blocks[5:0], last_pair);
+  assign hold_room   = held_count != 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (start && pass_hold) begin
+      held_entry[held_start_pointer] <= pair_swap ? {tile_bank, lower_block, upper_block}
+                                                  : {tile_bank, upper_block, lower_block};
+    end
+  end
+
+  assign {held_bank, held_first, held_second} = held_entry[held_write_pointer];
+
+  // The first half is written first. On the fill writer's bank a row waits
+  // for the pause it asked for, at most three cycles, which the resizer's
+  // write register covers.
+  assign held_request0  = write_hold || held_pending0;
+  assign held_request1  = write_hold || held_pending1;
+  assign held_port_free = !(fill_write && fill_bank == held_bank);
+  assign held_grant0    = held_request0 && held_port_free;
+  assign held_grant1    = held_request1 && !held_request0 && held_port_free;
+  assign held_write     = held_grant0 || held_grant1;
+  assign held_last      = held_grant1 && (write_row1 == 3'd7);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_start_pointer <= 1'b0;
+      held_write_pointer <= 1'b0;
+      held_count         <= '0;
+      held_pending0      <= 1'b0;
+      held_pending1      <= 1'b0;
+      jobs_written       <= '0;
+    end else begin
+      held_pending0 <= held_request0 && !held_grant0;
+      held_pending1 <= held_request1 && !held_grant1;
+      if (start && pass_hold) begin
+        held_start_pointer <= !held_start_pointer;
+      end
+      if (held_last) begin
+        held_write_pointer <= !held_write_pointer;
+      end
+      held_count   <= held_count + {1'b0, start && pass_hold} - {1'b0, held_last};
+      jobs_written <= jobs_written + {6'd0, held_last} - (rb_tile_end ? 7'd32 : 7'd0);
+    end
+  end
+
+  // ==========================================================================
+  // Read-back
+  // ==========================================================================
+
+  // Blocks of held pairs leave the bank in output order, each into an idle
+  // slot, at the lowest priority on the bank's port. A tile of held pairs is
+  // always 4 blocks wide and 16 high. The read-back takes a tile when the
+  // job stepping starts it, or after its previous tile if that is later.
+  logic       rb_waiting;
+  logic       rb_busy;
+  logic       rb_bank;
+  logic [1:0] rb_hscale;
+  logic [1:0] rb_vscale;
+  logic [2:0] rb_row;
+  logic [1:0] rb_slot;
+  logic [5:0] rb_location;
+  logic [4:0] rb_job;
+  logic       rb_ready;
+  logic       rb_read;
+
+  logic [11:0] rb_blocks;
+  logic [5:0]  rb_block;
+
+  assign rb_job    = {rb_out_row[3:1], rb_out_column};
+  assign rb_ready  = jobs_written > {2'd0, rb_job};
+  assign rb_push   = rb_active && !rb_busy && rb_ready && (|slot_idle);
+  assign rb_first  = (rb_out_row == 4'd0) && (rb_out_column == 2'd0);
+  assign rb_last   = (rb_out_row == 4'd15) && (rb_out_column == 2'd3);
+  assign rb_width  = rb_rotate[0] ? blocks(rb_vscale) : blocks(rb_hscale);
+  assign rb_height = rb_rotate[0] ? blocks(rb_hscale) : blocks(rb_vscale);
+
+  assign rb_blocks = job_inputs(rb_hscale, rb_vscale, rb_rotate, {rb_out_row[3:1], 1'b0}, {2'd0, rb_out_column});
+  assign rb_block  = rb_out_row[0] ? held_block(rb_blocks[5:0], rb_out_row[3:1] == 3'd7)
+                                   : held_block(rb_blocks[11:6], rb_out_row[3:1] == 3'd7);
+
+  assign rb_read     = rb_busy && !held_write
+                    && !(fill_write && fill_bank == rb_bank)
+                    && !(bank_read_due && drain_bank == rb_bank);
+  assign rb_tile_end = rb_read && (rb_row == 3'd7) && rb_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_waiting    <= 1'b0;
+      rb_active     <= 1'b0;
+      rb_same_tile  <= 1'b0;
+      rb_busy       <= 1'b0;
+      rb_bank       <= 1'b0;
+      rb_hscale     <= '0;
+      rb_vscale     <= '0;
+      rb_rotate     <= '0;
+      rb_plane      <= '0;
+      rb_qout       <= '0;
+      rb_out_row    <= '0;
+      rb_out_column <= '0;
+      rb_row        <= '0;
+      rb_slot       <= '0;
+      rb_location   <= '0;
+    end else begin
+      if (tile_start) begin
+        rb_waiting   <= snapshot_held;
+        rb_same_tile <= 1'b0;
+      end else if (rb_waiting && !rb_active) begin
+        rb_waiting   <= 1'b0;
+        rb_same_tile <= 1'b1;
+      end
+
+      if (rb_waiting && !rb_active) begin
+        rb_active     <= 1'b1;
+        rb_bank       <= tile_bank;
+        rb_hscale     <= hscale;
+        rb_vscale     <= vscale;
+        rb_rotate     <= rotate;
+        rb_plane      <= plane;
+        rb_qout       <= qout;
+        rb_out_row    <= '0;
+        rb_out_column <= '0;
+      end else if (rb_push) begin
+        rb_busy     <= 1'b1;
+        rb_row      <= '0;
+        rb_slot     <= idle_slot;
+        rb_location <= rb_block;
+      end else if (rb_read) begin
+        rb_row <= rb_row + 3'd1;
+        if (rb_row == 3'd7) begin
+          rb_busy       <= 1'b0;
+          rb_out_column <= rb_out_column + 2'd1;
+          if (rb_out_column == 2'd3) begin
+            rb_out_row <= rb_out_row + 4'd1;
+          end
+          if (rb_last) begin
+            rb_active <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Held port: a row write, else a read-back read
+  assign hold_access  = held_write || rb_read;
+  assign hold_write   = held_write;
+  assign hold_bank    = held_write ? held_bank : rb_bank;
+  assign hold_address = held_write ? {held_grant0 ? held_first : held_second, held_grant0 ? write_row0 : write_row1}
+                                   : {rb_location, rb_row};
+  assign hold_second  = !held_grant0;
+
+  // Read-back rows reach the slot with the macro latency
+  logic [1:0] copy_pipe;
+  logic [1:0] copy_slot_pipe [2];
+  logic [2:0] copy_row_pipe  [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_pipe <= '0;
+    end else begin
+      copy_pipe <= {copy_pipe[0], rb_read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_slot_pipe[0] <= rb_slot;
+    copy_row_pipe[0]  <= rb_row;
+    copy_slot_pipe[1] <= copy_slot_pipe[0];
+    copy_row_pipe[1]  <= copy_row_pipe[0];
+  end
+
+  assign copy_valid = copy_pipe[1];
+  assign copy_slot  = copy_slot_pipe[1];
+  assign copy_row   = copy_row_pipe[1];
+
+  // Fill writer pauses, registered. The upper half of the bank stays
+  // uncleared while the read-back still works on it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_hold       <= 1'b0;
+      fill_upper_hold <= 1'b0;
+    end else begin
+      fill_hold       <= ((held_request0 || held_request1) && held_bank == fill_bank)
+                      || (rb_busy && rb_bank == fill_bank);
+      fill_upper_hold <= rb_active && rb_bank == fill_bank;
+    end
+  end
 
 endmodule

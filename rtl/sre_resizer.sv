@@ -17,6 +17,7 @@ module sre_resizer
   input  logic         pass_half,
   input  logic [1:0]   pass_dest0,
   input  logic [1:0]   pass_dest1,
+  input  logic         pass_hold,
   output logic         pass_done,
 
   // Row returns into the unit queue
@@ -42,6 +43,7 @@ module sre_resizer
   output logic [1:0]   write_store1,
   output logic [2:0]   write_row1,
   output logic [95:0]  write_data1,
+  output logic         write_hold,
 
   output logic         resize_saturated
 );
@@ -170,9 +172,9 @@ module sre_resizer
   localparam int ROW_CYCLES    = (32 + LANES - 1) / LANES;
   localparam int COLUMN_CYCLES = (64 + LANES - 1) / LANES;
 
-  logic [16:0] descriptor_head;
-  logic [16:0] descriptor_spare;
-  logic [16:0] descriptor_in;
+  logic [17:0] descriptor_head;
+  logic [17:0] descriptor_spare;
+  logic [17:0] descriptor_in;
   logic        head_valid;
   logic        spare_valid;
   logic        in_copy;
@@ -185,6 +187,7 @@ module sre_resizer
   logic       half;
   logic [1:0] dest0;
   logic [1:0] dest1;
+  logic       hold;
   logic       is_copy;
   logic       is_halve;
   logic       is_pair;
@@ -197,9 +200,10 @@ module sre_resizer
   assign in_column_halve = in_halve && pass_vertical;
   assign in_last_cycle   = in_copy ? 5'd3 : in_column_halve ? 5'(COLUMN_CYCLES - 1) : 5'(ROW_CYCLES - 1);
 
-  assign descriptor_in = {pass_op, pass_vertical, pass_half, pass_dest0, pass_dest1, in_copy, in_halve,
+  assign descriptor_in = {pass_hold, pass_op, pass_vertical, pass_half, pass_dest0, pass_dest1, in_copy, in_halve,
                           (pass_op == OP_PAIR), in_column_halve, in_last_cycle};
-  assign {op, vertical, half, dest0, dest1, is_copy, is_halve, is_pair, column_halve, last_cycle} = descriptor_head;
+  assign {hold, op, vertical, half, dest0, dest1, is_copy, is_halve, is_pair, column_halve, last_cycle}
+    = descriptor_head;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,11 +254,12 @@ module sre_resizer
   logic [1:0] store1;
 
   // A row pass into the intermediate store makes the odd rows first, which a
-  // following column pass needs first
+  // following column pass needs first. A pass into the tile buffer names
+  // store 0 but keeps row order.
   logic       odd_rows_first;
   logic [2:0] line_row;
 
-  assign odd_rows_first = !vertical && (dest0 == 2'd0);
+  assign odd_rows_first = !vertical && (dest0 == 2'd0) && !hold;
   assign line_row       = odd_rows_first ? {line[1:0], ~line[2]} : line;
 
   assign row0   = column_halve ? {line[1:0], 1'b1} : line_row;
@@ -372,7 +377,7 @@ module sre_resizer
     return {select_halve, odd_input, index};
   endfunction
 
-  logic [16:0] descriptor_next;
+  logic [17:0] descriptor_next;
   logic        next_vertical;
   logic        next_halve;
   logic [4:0]  operand_mode [LANES];
@@ -693,17 +698,18 @@ module sre_resizer
   logic [1:0]  final_store1;
   logic [2:0]  final_row0;
   logic [2:0]  final_row1;
+  logic        final_hold;
 
   // Line results are taken four cycles after the line's last issue, and
   // a line lasts at least four cycles, so one copy of its information serves.
-  sre_gated_register #(.WIDTH(147)) u_final (
+  sre_gated_register #(.WIDTH(148)) u_final (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (issue && line_end),
     .data    ({direct_value, line_select0, line_halve1, line_clip1, line_odd_k, line_two_rows,
-               dest0, store1, row0, row1}),
+               dest0, store1, row0, row1, hold}),
     .value   ({direct_final, final_select0, final_halve1, final_clip1, final_odd_k, two_rows,
-               final_store0, final_store1, final_row0, final_row1})
+               final_store0, final_store1, final_row0, final_row1, final_hold})
   );
 
   // ==========================================================================
@@ -801,17 +807,21 @@ module sre_resizer
     end
   end
 
-  // Results are registered before they fan out to the four stores
+  // Results are registered before they fan out to the four stores. Both rows
+  // of a held pair go to the tile buffer instead, and stay in the register
+  // for at least four cycles while they wait for its port.
   logic write_clipped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid0  <= 1'b0;
       write_valid1  <= 1'b0;
+      write_hold    <= 1'b0;
       write_clipped <= 1'b0;
     end else begin
-      write_valid0  <= last_q[3];
-      write_valid1  <= last_q[3] && two_rows;
+      write_valid0  <= last_q[3] && !final_hold;
+      write_valid1  <= last_q[3] && two_rows && !final_hold;
+      write_hold    <= last_q[3] && final_hold;
       write_clipped <= last_q[3] && clipped;
     end
   end

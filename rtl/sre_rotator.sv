@@ -17,6 +17,12 @@ module sre_rotator (
   input  logic [2:0]        write_row1,
   input  logic [95:0]       write_data1,
 
+  // Held rows read back from the tile buffer
+  input  logic              copy_valid,
+  input  logic [1:0]        copy_slot,
+  input  logic [2:0]        copy_row,
+  input  logic [95:0]       copy_data,
+
   // Row read of a slot that holds an intermediate block
   input  logic [2:0]        store_read_slots,
   input  logic [31:0]       store_read_rows,
@@ -82,14 +88,22 @@ module sre_rotator (
     logic [95:0] even_data;
     logic [95:0] odd_data;
 
+    logic copy_here;
+
+    assign copy_here = copy_valid && (copy_slot == 2'(s));
+
     for (genvar r = 0; r < 8; r++) begin : g_row_write
       assign row_write[r] = (write_valid0 && write_store0 == 2'(s + 1) && write_row0 == r)
-                          || (write_valid1 && write_store1 == 2'(s + 1) && write_row1 == r);
+                          || (write_valid1 && write_store1 == 2'(s + 1) && write_row1 == r)
+                          || (copy_here && copy_row == r);
     end
 
-    // Two rows of one slot are written together only as an even and odd pair
-    assign even_data = (write_valid1 && write_store1 == 2'(s + 1)) ? write_data1 : write_data0;
-    assign odd_data  = (write_valid0 && write_store0 == 2'(s + 1)) ? write_data0 : write_data1;
+    // Two rows of one slot are written together only as an even and odd pair.
+    // A slot that takes read-back rows takes no resizer rows.
+    assign even_data = copy_here ? copy_data
+                     : (write_valid1 && write_store1 == 2'(s + 1)) ? write_data1 : write_data0;
+    assign odd_data  = copy_here ? copy_data
+                     : (write_valid0 && write_store0 == 2'(s + 1)) ? write_data0 : write_data1;
 
     sre_block_store u_store (
       .clk       (clk),

@@ -11,6 +11,8 @@ module sre_transform
 
   // Tile buffer fill port
   output logic               fill_bank_free,
+  output logic               fill_hold,
+  output logic               fill_upper_hold,
   input  logic               fill_start,
   input  snapshot_t          fill_snapshot,
   input  logic               fill_write,
@@ -45,6 +47,15 @@ module sre_transform
   logic [8:0]   drain_address;
   logic         drain_release;
   logic [127:0] drain_row;
+  logic         drain_bank;
+  logic         fill_bank;
+  logic         hold_access;
+  logic         hold_write;
+  logic         hold_bank;
+  logic [8:0]   hold_address;
+  logic         hold_second;
+  logic [95:0]  hold_data;
+  logic [95:0]  hold_row;
 
   sre_tile_buf u_tile_buf (
     .clk            (clk),
@@ -63,7 +74,15 @@ module sre_transform
     .drain_read     (drain_read),
     .drain_address  (drain_address),
     .drain_release  (drain_release),
-    .drain_row      (drain_row)
+    .drain_row      (drain_row),
+    .drain_bank     (drain_bank),
+    .fill_bank      (fill_bank),
+    .hold_access    (hold_access),
+    .hold_write     (hold_write),
+    .hold_bank      (hold_bank),
+    .hold_address   (hold_address),
+    .hold_data      (hold_data),
+    .hold_row       (hold_row)
   );
 
   // ==========================================================================
@@ -76,6 +95,7 @@ module sre_transform
   logic        pass_half;
   logic [1:0]  pass_dest0;
   logic [1:0]  pass_dest1;
+  logic        pass_hold;
   logic        pass_done;
 
   logic        return_valid;
@@ -95,6 +115,11 @@ module sre_transform
   logic [1:0]  write_store1;
   logic [2:0]  write_row1;
   logic [95:0] write_data1;
+  logic        write_hold;
+
+  logic        copy_valid;
+  logic [1:0]  copy_slot;
+  logic [2:0]  copy_row;
 
   logic        queue_push;
   logic        queue_pair;
@@ -123,12 +148,23 @@ module sre_transform
     .drain_read       (drain_read),
     .drain_address    (drain_address),
     .drain_release    (drain_release),
+    .drain_bank       (drain_bank),
+    .fill_bank        (fill_bank),
+    .fill_write       (fill_write),
+    .hold_access      (hold_access),
+    .hold_write       (hold_write),
+    .hold_bank        (hold_bank),
+    .hold_address     (hold_address),
+    .hold_second      (hold_second),
+    .fill_hold        (fill_hold),
+    .fill_upper_hold  (fill_upper_hold),
     .pass_push        (pass_push),
     .pass_op          (pass_op),
     .pass_vertical    (pass_vertical),
     .pass_half        (pass_half),
     .pass_dest0       (pass_dest0),
     .pass_dest1       (pass_dest1),
+    .pass_hold        (pass_hold),
     .pass_done        (pass_done),
     .return_valid     (return_valid),
     .return_entry     (return_entry),
@@ -144,6 +180,10 @@ module sre_transform
     .write_valid1     (write_valid1),
     .write_store1     (write_store1),
     .write_row1       (write_row1),
+    .write_hold       (write_hold),
+    .copy_valid       (copy_valid),
+    .copy_slot        (copy_slot),
+    .copy_row         (copy_row),
     .queue_push       (queue_push),
     .queue_pair       (queue_pair),
     .queue_slot       (queue_slot),
@@ -178,6 +218,7 @@ module sre_transform
     .pass_half        (pass_half),
     .pass_dest0       (pass_dest0),
     .pass_dest1       (pass_dest1),
+    .pass_hold        (pass_hold),
     .pass_done        (pass_done),
     .return_valid     (return_valid),
     .return_entry     (return_entry),
@@ -197,8 +238,11 @@ module sre_transform
     .write_store1     (write_store1),
     .write_row1       (write_row1),
     .write_data1      (write_data1),
+    .write_hold       (write_hold),
     .resize_saturated (resize_saturated)
   );
+
+  assign hold_data = hold_second ? write_data1 : write_data0;
 
   // ==========================================================================
   // Rotator
@@ -216,6 +260,10 @@ module sre_transform
     .write_store1     (write_store1),
     .write_row1       (write_row1),
     .write_data1      (write_data1),
+    .copy_valid       (copy_valid),
+    .copy_slot        (copy_slot),
+    .copy_row         (copy_row),
+    .copy_data        (hold_row),
     .store_read_slots (store_read_slots),
     .store_read_rows  (store_read_rows),
     .slot_row         (slot_row),
