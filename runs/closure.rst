@@ -540,3 +540,33 @@ The bench, coverage, mutant and gate-level checks fail on the scales run
 of the frozen RTL, as before. The one capacitance pin is a tile-buffer
 snapshot flop at 318 fF, whose driver slew of 2.0 ns stayed under the ECO
 stage's threshold of that run; the threshold is now 1.5 ns.
+
+f08: the flow on the RTL of review case S1
+==========================================
+
+Run f08 is the flow of commit c36efd0 on the RTL with the held pairs of
+review case S1 (2,652 more cells, 93 more registers, 2.4% more cell area),
+from synthesis on eight threads, started beside the sign-off runs of f07.
+It has not reached GDS in this session. Its figures so far, at the slow
+corner:
+
+=================================  ==============  ==============  ==========
+Stage                              Setup (ns)      TNS (ns)        Hold (ns)
+=================================  ==============  ==============  ==========
+detailed placement                 -0.586          -0.59           n/a
+post-tree repair                   -0.982          -5.22           +0.070
+global route, after repair         -1.496          -10.07          +0.096
+extraction of the routed block     -2.452          -38.24          -0.012
+=================================  ==============  ==============  ==========
+
+The worst paths from the tree on are the multiplier of resizer lane 2
+(``operand_q`` to ``partial_high``, some 25 cells), which f07 met. The tree
+is longer than on f07 (2.97 to 3.32 ns on placement parasitics against
+2.63 to 3.01 ns), and the extracted clock spread before the ECO rounds is
+0.860 ns with the latest sink at 2.994 ns. Detailed routing took 12 rounds
+and 38 minutes (f07: 5 rounds, 17 minutes), and the first ECO round's 277
+changed cells and 125 long-net buffers left 18,619 router violations after
+its first pass (f07: 5). The held pairs add muxes on the tile buffer's
+128-bit data and the rotator's copy path inside the bank channel, whose
+density rose accordingly; the channel and the lane placement are the next
+work on this RTL.
