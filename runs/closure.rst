@@ -567,6 +567,21 @@ is longer than on f07 (2.97 to 3.32 ns on placement parasitics against
 and 38 minutes (f07: 5 rounds, 17 minutes), and the first ECO round's 277
 changed cells and 125 long-net buffers left 18,619 router violations after
 its first pass (f07: 5). The held pairs add muxes on the tile buffer's
-128-bit data and the rotator's copy path inside the bank channel, whose
-density rose accordingly; the channel and the lane placement are the next
-work on this RTL.
+128-bit data and the rotator's copy path inside the bank channel, and the
+unit report of the detailed placement shows where the area went: the fill
+writer, which now takes two hold signals from the read sequencer, moved
+from mostly south of the inner row into the channel, and parts of the
+rotator and the resizer spilled to the passage and the south band.
+
+::
+
+   unit                      area um2   south   under     row   north
+   f07 u_transform.u_resizer    403161    5.1%    0.0%   15.9%   79.1%
+   f07 u_transform.u_rotator    241981    0.0%    0.0%    0.0%  100.0%
+   f07 u_front.u_fill_writer     38852   52.4%    3.0%    9.9%   37.7%
+   f08 u_transform.u_resizer    425575    6.9%    0.2%    6.5%   86.6%
+   f08 u_transform.u_rotator    241357    0.9%    0.0%    9.1%   90.0%
+   f08 u_front.u_fill_writer     33523    0.0%    0.0%    0.3%   99.7%
+
+The channel's size and the fill writer's place are the next work on this
+RTL.
