@@ -547,7 +547,7 @@ f08: the flow on the RTL of review case S1
 Run f08 is the flow of commit c36efd0 on the RTL with the held pairs of
 review case S1 (2,652 more cells, 93 more registers, 2.4% more cell area),
 from synthesis on eight threads, started beside the sign-off runs of f07.
-It has not reached GDS in this session. Its figures so far, at the slow
+It was stopped in the first ECO round and has no GDS. Its figures so far, at the slow
 corner:
 
 =================================  ==============  ==============  ==========
@@ -564,9 +564,10 @@ The worst paths from the tree on are the multiplier of resizer lane 2
 is longer than on f07 (2.97 to 3.32 ns on placement parasitics against
 2.63 to 3.01 ns), and the extracted clock spread before the ECO rounds is
 0.860 ns with the latest sink at 2.994 ns. Detailed routing took 12 rounds
-and 38 minutes (f07: 5 rounds, 17 minutes), and the first ECO round's 277
-changed cells and 125 long-net buffers left 18,619 router violations after
-its first pass (f07: 5). The held pairs add muxes on the tile buffer's
+and 38 minutes (f07: 5 rounds, 17 minutes). The first ECO round changed
+277 cells, 125 of them long-net buffers, and its router left 18,619, 7,832,
+7,142 and 5,541 violations after its first four passes (f07: 5, then
+none); the run was stopped there after 77 minutes in that round. The held pairs add muxes on the tile buffer's
 128-bit data and the rotator's copy path inside the bank channel, and the
 unit report of the detailed placement shows where the area went: the fill
 writer, which now takes two hold signals from the read sequencer, moved

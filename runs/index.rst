@@ -86,7 +86,8 @@ f07    79fd84c  GDS, estimates at the       -0.389    -1.81       +0.052     0  
                 (extracted)
 f08    c36efd0  RTL of review case S1,      -2.452    -38.24      -0.012     0         n/a    not recorded   closure.rst
                 extraction before the ECO
-                rounds (not finished)
+                rounds (stopped in the
+                first ECO round's router)
 =====  =======  ==========================  ========  ==========  =========  ========  =====  =============  ===============================
 
 The DRC column of f01 counts the router's own markers; the sign-off
