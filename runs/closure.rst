@@ -586,3 +586,28 @@ rotator and the resizer spilled to the passage and the south band.
 
 The channel's size and the fill writer's place are the next work on this
 RTL.
+
+f07b: the head's ECO stage on f07
+=================================
+
+The ECO stage at commit c36efd0 buffers every net whose driver's slew passes
+1.5 ns (f07's stage took 2.0 ns on nets off the failing paths). Run f07b
+repeated the two ECO rounds, fill and final of f07 with it, from f07's
+extraction, on six threads. The first round buffered 117 long nets (f07:
+39) and changed 244 cells and 569 nets, the second 24 cells and 112 nets,
+and the router ended clean in both. A sign-off run of the slack and
+electrical checks alone (``--only slack,electrical``, so no sign-off) on
+its GDS gives:
+
+=======================================  ==================  ==================
+Check                                    f07                 f07b
+=======================================  ==================  ==================
+setup, slow corner (func)                -0.389 ns, 8        -0.309 ns, 8
+TNS, slow corner                         -1.811 ns           -1.642 ns
+hold, fast corner                        +0.052 ns           +0.053 ns
+slew / capacitance pins over (slow)      0 / 1               0 / 0
+=======================================  ==================  ==================
+
+The worst path is the same decoder path into DT1's address. The other
+checks were not run on f07b, and no B1 was built from it, so the release
+figures stay those of f07.

@@ -84,6 +84,9 @@ f07    79fd84c  GDS, estimates at the       -0.389    -1.81       +0.052     0  
                 sign-off RC, two ECO                                                       (cells)
                 rounds, whole sign-off run
                 (extracted)
+f07b   c36efd0  f07 with the head's ECO      -0.309    -1.64       +0.053     0         0      not recorded   closure.rst
+                stage (slack and electrical
+                checks of sign-off only)
 f08    c36efd0  RTL of review case S1,      -2.452    -38.24      -0.012     0         n/a    not recorded   closure.rst
                 extraction before the ECO
                 rounds (stopped in the
