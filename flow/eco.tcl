@@ -213,9 +213,11 @@ foreach {name pattern master} $macros {
 # ------------------------------------------------------------------------------
 
 # A gate that ends up on a long route (round a macro row, 270 fF behind an
-# sg13g2_o21ai_1 on f06) gets a buffer at its output where it sits on a
-# failing path or its slew passes 1.5 ns. With 2 ns, a flop on f07 kept
-# 318 fF at 2.0 ns against a limit of 300 fF.
+# sg13g2_o21ai_1 on f06) gets a buffer at its output where its slew passes
+# 1.5 ns. With 2 ns, a flop on f07 kept 318 fF at 2.0 ns against a limit of
+# 300 fF. On a failing path the bound is 0.4 ns, because the kit has only
+# one size of most complex gates and repair cannot upsize them (f09b kept
+# four such gates at 0.6 to 0.85 ns on the decoder loop).
 set buffered 0
 set index 0
 foreach net [$block getNets] {
@@ -237,7 +239,7 @@ foreach net [$block getNets] {
   }
   set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
   set slew [get_property $pin slew_max]
-  if {$slew < 1.0 || ($slew < 1.5 && [get_property $pin slack_max] > 0.0)} {
+  if {$slew < 0.4 || ($slew < 1.5 && [get_property $pin slack_max] > 0.0)} {
     continue
   }
   lassign [[$driver getInst] getLocation] x y

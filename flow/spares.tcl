@@ -35,13 +35,13 @@ foreach row [$block getRows] {
     set key [list $column [expr {([$box yMin] - [$core yMin]) / $tile}]]
     set length [expr {$x1 - $x0}]
     if {[dict exists $tiles $key]} {
-      lassign [dict get $tiles $key] area sum_x sum_y
+      lassign [dict get $tiles $key] area sum_x sum_y widest
     } else {
-      lassign {0 0 0} area sum_x sum_y
+      lassign {0 0 0 0} area sum_x sum_y widest
     }
     set weight [expr {double($length) * [$box dy]}]
     dict set tiles $key [list [expr {$area + $weight}] [expr {$sum_x + $weight * ($x0 + $x1) / 2}] \
-      [expr {$sum_y + $weight * ([$box yMin] + [$box yMax]) / 2}]]
+      [expr {$sum_y + $weight * ([$box yMin] + [$box yMax]) / 2}] [expr {max($widest, $length)}]]
   }
 }
 
@@ -78,14 +78,19 @@ set groups 0
 set untouched {}
 set report [open $out/spares.rpt w]
 set tile_area [expr {double($tile) * $tile}]
+set cell_width 0
+foreach {kind master number} $spare_group {
+  set cell_width [expr {max($cell_width, [[$db findMaster $master] getWidth])}]
+}
 set spares {}
 foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $tiles]]] {
   lassign $key column row
-  lassign [dict get $tiles $key] area row_x row_y
-  # A tile with less row area holds only slivers beside a macro halo, too
-  # narrow for a group's flop, so it is kept free of cells instead (tile
-  # 21,1 beside OB0 took five cells and no group in run f05)
-  if {$area < 0.1 * $tile_area} {
+  lassign [dict get $tiles $key] area row_x row_y widest
+  # A tile with less row area, or with rows narrower than the group's flop,
+  # holds only slivers beside a macro halo, so it is kept free of cells
+  # instead. Tile 21,1 beside OB0 took five cells and no group in run f05,
+  # and in run f09 its 14.9 um strip pushed the flop into the next tile.
+  if {$area < 0.1 * $tile_area || $widest < $cell_width} {
     set west  [expr {[$core xMin] + $column * $tile}]
     set south [expr {[$core yMin] + $row * $tile}]
     odb::dbBlockage_create $block $west $south \

@@ -27,8 +27,18 @@ step() {
 step flow       make final THREADS="$threads"
 step floorplan  make check THREADS="$threads"
 
-# Sign-off command
-step signoff    signoff run signoff/sre.toml -j "$threads"
+# Revision B1 from the B0 final database, then both sign-off runs side by
+# side with half the threads each
+step b1         make b1 THREADS="$threads"
+half=$(( (threads + 1) / 2 ))
+signoff run signoff/sre.toml -j "$half" > build/signoff_sre.log 2>&1 &
+b0_run=$!
+signoff run signoff/sre_b1.toml -j "$half" > build/signoff_sre_b1.log 2>&1 &
+b1_run=$!
+step signoff    wait "$b0_run"
+tail -n 40 build/signoff_sre.log
+step signoff_b1 wait "$b1_run"
+tail -n 40 build/signoff_sre_b1.log
 
 # Own checks
 step scan_shift python3 scripts/scan_shift.py "$final/sre.odb"
@@ -45,10 +55,7 @@ step b1_round   env DB="$final/sre.odb" THREADS="$threads" \
                 MIN_SETUP_SLACK=0.2 MIN_HOLD_SLACK=0.05 \
                 openroad -exit -no_init -threads "$threads" scripts/b1_round_timing.tcl
 
-# Revision B1 from the B0 final database, its sign-off run and the
-# base-layer XOR against B0
-step b1         make b1 THREADS="$threads"
-step signoff_b1 signoff run signoff/sre_b1.toml -j "$threads"
+# Base-layer XOR of B1 against B0
 step xor        make xor
 
 # Hand-off views of both revisions
