@@ -47,9 +47,7 @@ proc report_state {file} {
   report_checks -path_delay max -corner slow -digits 3 >> $file
 }
 
-# A net whose extraction falls apart although the router reported no
-# violation (two spare tie nets of f09, also found by sign-off's own
-# extraction) loses its wires below and is routed again
+# Nets whose extraction falls apart although LVS finds them whole
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set partial {}
 set listing 0
@@ -353,14 +351,6 @@ foreach {inst status} $locked {
 }
 
 set rerouted 0
-foreach name $partial {
-  set net [[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]] getNet]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
@@ -414,6 +404,67 @@ foreach net [$block getNets] {
     $net rename [$net getName]_net
   }
 }
+
+# The extractor's wire ordering drops a branch of a few spare tie nets in
+# the router's order of their shapes (two nets on f09, rerouted to the same
+# split on f09b). The same shapes with the wire paths in reverse order and
+# the patches still last extract whole (f09c). Such a wire is encoded anew
+# after detailed routing, which wrote it back in its own order on f09c.
+set opcodes {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE}
+set decoder [odb::dbWireDecoder]
+set encoder [odb::dbWireEncoder]
+set reordered 0
+foreach name $partial {
+  set net  [[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]] getNet]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set paths {}
+  set path  {}
+  set plain 1
+  $decoder begin $wire
+  while {[set opcode [lindex $opcodes [$decoder next]]] ne "END_DECODE"} {
+    switch $opcode {
+      PATH {
+        if {$path ne ""} {
+          lappend paths $path
+        }
+        set path [list [$decoder getLayer] [$decoder getWireType]]
+      }
+      POINT     { lappend path [list addPoint {*}[$decoder getPoint]] }
+      POINT_EXT { lappend path [list addPoint {*}[$decoder getPoint_ext]] }
+      TECH_VIA  { lappend path [list addTechVia [$decoder getTechVia]] }
+      VIA       { lappend path [list addVia [$decoder getVia]] }
+      RECT {
+        set index [$decoder getJunctionId]
+        lappend path [list addRect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
+      }
+      default   { set plain 0 }
+    }
+  }
+  lappend paths $path
+  if {!$plain} {
+    puts "eco partial parasitics: [$net getName] has branches or rules and stays as routed"
+    continue
+  }
+  set patches [lsearch -all -inline $paths "*addRect*"]
+  set segments [lsearch -all -inline -not $paths "*addRect*"]
+  set length [$wire length]
+  $encoder begin $wire
+  foreach path [concat [lreverse $segments] $patches] {
+    $encoder newPath {*}[lrange $path 0 1]
+    foreach item [lrange $path 2 end] {
+      $encoder {*}$item
+    }
+  }
+  $encoder end
+  if {[$wire length] != $length} {
+    error "wire of [$net getName] changed length from $length to [$wire length] entries"
+  }
+  incr reordered
+}
+puts "eco partial parasitics: $reordered wires written in reverse order"
 
 # Written before the extraction, which rewrites the wires
 write_db $out/$design.odb

@@ -791,3 +791,54 @@ machine. It ended SIGNOFF OPEN with 27 checks passed: gatesim passed all
 14 items, IR drop read the same 0.153% (1.84 mV) with 544 feed points for
 each rail, and setup and the two tie nets stayed open under their pending
 rows with the figures above. These are the release figures of B0.
+
+f09c: weak gates on the failing paths, and the tie nets
+=======================================================
+
+The worst path of f09b held four single-size gates (``sg13g2_o21ai_1``,
+``sg13g2_a221oi_1``, ``sg13g2_nand3b_1``) that each drove 35 to 45 fF at
+0.5 to 0.7 ns of slew, 2.5 ns of the 8.9 ns path. The kit has no larger
+size of these gates, so sizing could not help, and the ECO stage buffered a
+driver only from 1.0 ns of slew. On f09's extraction 16 endpoints failed,
+and their paths held 41 drivers over 0.4 ns. Run f09c repeated f09b's two
+ECO rounds from f09's extraction on eight threads, with a bound of 0.4 ns
+on failing paths (commit d286ef0). The first round buffered 132 nets
+(f09b: 45).
+
+=================================  ==============  ==============  ==========
+Stage                              Setup (ns)      TNS (ns)        Hold (ns)
+=================================  ==============  ==============  ==========
+extraction of the routed block     -0.947          -8.04           -0.034
+ECO, first round                   +0.065          0               +0.050
+ECO, second round                  +0.064          0               +0.050
+=================================  ==============  ==============  ==========
+
+DT1's address kept +0.132 ns and its read +0.268 ns after the first round.
+That round's process ended after writing its parasitics and before its
+report, and the figures above for it come from the start of the second
+round, which read the same files. No slew or capacitance pin was over.
+
+The two spare tie nets stayed partial after both rounds. A second round
+that also moved each tie cell ten sites east, and so rerouted the nets,
+cut the same pin off again (``spare_18_2_inv0/A``), since the knot of wires
+round the group's mux came out as before. The same shapes were then
+written back into the wire in other orders, and the block extracted again
+in a session of its own:
+
+==========================================  ============================
+Order of the wire paths                     Nets with partial parasitics
+==========================================  ============================
+as routed, patches dropped                  2
+reversed, patches dropped                   0
+as routed, patches first                    2
+reversed, patches last as routed            0
+==========================================  ============================
+
+Identical shapes give a whole or a split extraction by their order alone,
+so the split is a fault of the extractor's wire ordering and not of the
+layout, which LVS finds whole. Two further ECO rounds on f09c wrote the
+wires in reverse order before their detailed routing, which wrote both
+back in its own order (segments, then vias, then patches), and
+``spare_18_2_low`` stayed partial. Written in reverse order after detailed
+routing, as the ECO stage now does in place of routing the net again, the
+wire of the fourth round's database extracted whole.
