@@ -691,7 +691,9 @@ so no new saturation is flagged while it lasts.
 
 One spare group is placed in every 100 x 100 um tile of which a tenth or
 more is standard-cell rows, so that a tile that first gets logic from the
-clock tree or from repair has one too. The groups are legalized once and
+clock tree or from repair has one too. A tile whose rows are narrower than
+the group's flip-flop (16.8 um) cannot hold a group, so it gets a placement
+blockage and no logic. The groups are legalized once and
 then held fixed. A group holds two NAND2, two NOR2, two inverters, one mux2, one scan
 flip-flop and one tie-low and one tie-high cell. Inputs of unused cells are
 tied, and the flip-flop is on the clock of its nearest register and in a

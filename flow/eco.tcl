@@ -252,6 +252,39 @@ foreach net [$block getNets] {
 puts "eco long nets: $buffered buffered"
 
 # ------------------------------------------------------------------------------
+# Capacitance
+# ------------------------------------------------------------------------------
+
+# A driver still over its capacitance limit, an SRAM output included, gets a
+# buffer at its pin, since repair_design does not rebuffer over extracted
+# parasitics (EC's A_DOUT[16] kept 70 fF against 60 fF through both rounds
+# of f10)
+with_output_to_variable violators { report_check_types -max_capacitance -violators }
+set loaded 0
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[$iterm getInst] isDoNotTouch]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  while {[$block findInst eco_load_$index] ne "NULL" || [$block findNet eco_load_$index] ne "NULL"} {
+    incr index
+  }
+  insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name eco_load_$index -net_name eco_load_$index
+  incr loaded
+}
+puts "eco capacitance: $loaded drivers buffered"
+
+# ------------------------------------------------------------------------------
 # Fanout
 # ------------------------------------------------------------------------------
 

@@ -107,6 +107,10 @@ f09    473acdd  GDS from e06's placement    -0.500    -3.16       +0.052     0  
 f09b   6446226  f09's extraction with the   -0.255    -0.93       +0.052     0         0       1,484,306      closure.rst, b1.rst
                 ECO of 6446226, whole
                 sign-off run (extracted)
+f09c   d286ef0  f09's extraction with the   +0.064    0           +0.050     0         0       not recorded   closure.rst
+                ECO of d286ef0 (weak gates
+                buffered), flow's own
+                extraction
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================
 
 The DRC column of f01 counts the router's own markers; the sign-off
