@@ -3,37 +3,37 @@ sre,bench_cycles_per_block,64
 sre,bench_lanes,4
 sre,bench_resize_cycles_per_block,64
 sre,bench_resize_worst_cycles_per_block,64
-sre,cell_area_um2,1.48431e+06
+sre,cell_area_um2,1.48653e+06
 sre,core_area_um2,4.07034e+06
 sre,die_area_um2,4.15927e+06
 sre,excepted_endpoints,26
 sre,exceptions,4
-sre,hold_slack_ns,0.051682
+sre,hold_slack_ns,0.052063
 sre,max_delays_ns,4
 sre,period_ns,8.333
-sre,power_mw,85.1819
+sre,power_mw,85.2049
 sre,resize_rate_excess_cycles,0
 sre,resize_worst_excess_cycles,0
-sre,setup_slack_ns,-0.255486
+sre,setup_slack_ns,0.040851
 sre,synth_cells,61408
-sre,timed_endpoints,46909
-sre,wire_length_um,5.65696e+06
+sre,timed_endpoints,46903
+sre,wire_length_um,5.65894e+06
 sre_b1,bench_cycles_per_block,64
 sre_b1,bench_lanes,4
 sre_b1,bench_resize_cycles_per_block,64
 sre_b1,bench_resize_worst_cycles_per_block,64
-sre_b1,cell_area_um2,1.48431e+06
+sre_b1,cell_area_um2,1.48653e+06
 sre_b1,core_area_um2,4.07034e+06
 sre_b1,die_area_um2,4.15927e+06
 sre_b1,excepted_endpoints,26
 sre_b1,exceptions,4
-sre_b1,hold_slack_ns,0.051683
+sre_b1,hold_slack_ns,0.052077
 sre_b1,max_delays_ns,4
 sre_b1,period_ns,8.333
-sre_b1,power_mw,85.2753
+sre_b1,power_mw,85.2967
 sre_b1,resize_rate_excess_cycles,0
 sre_b1,resize_worst_excess_cycles,0
-sre_b1,setup_slack_ns,-0.254618
+sre_b1,setup_slack_ns,0.043204
 sre_b1,synth_cells,61533
-sre_b1,timed_endpoints,46921
-sre_b1,wire_length_um,5.65973e+06
+sre_b1,timed_endpoints,46915
+sre_b1,wire_length_um,5.66174e+06
