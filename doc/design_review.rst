@@ -158,20 +158,20 @@ Id    Failing case                            Severity  Fix or reason for none  
 ====  ======================================  ========  ============================================  ========================
 F1    With DT0 out of the inner row, the      serious   No change to the floorplan. The passage       timing of the resizer
       area west of TB1a is open, and the                leads straight up, so these cells are not     lanes after extraction
-      trial placed 43 of 65 registers of                split by the inner row, and the trial met     (f09b: none among the
-      resizer lane 3 south of the inner row             the lanes at global route. The unit report    failing paths)
+      trial placed 43 of 65 registers of                split by the inner row, and the trial met     (f10: sign-off setup
+      resizer lane 3 south of the inner row             the lanes at global route. The unit report    met on every path)
       and 61 of lane 2 at its height, west              of f09 gives each unit's share.
       of TB1a.
 
-F2    The decoder's path into DT1's address   serious   Stays listed in signoff/pending with the      sign-off slack of f09b,
-      still missed setup in the trial                   best figure until an extracted run meets it   -0.255 ns (open)
-      (-0.106 ns at detailed placement,                 (11.2).
+F2    The decoder's path into DT1's address   serious   Listed in signoff/pending until an extracted  sign-off slack of f10,
+      still missed setup in the trial                   run met it. The ECO stage buffers the         +0.041 ns (f09b:
+      (-0.106 ns at detailed placement,                 single-size gates on it (11.2).               -0.255 ns)
       -0.27 ns at global route), and its
       cells spread over 483 um.
 
 F3    The tree's latest sink is 3.315 ns on   serious   A latency trim removes delay buffers that     check_clocks on the
       placement parasitics in the trial                 only make late sinks later (11.4).            sign-off extraction of
-      against the 3.0 ns limit.                                                                       f09b, 2.720 ns
+      against the 3.0 ns limit.                                                                       f10, 2.745 ns
 
 F4    OB1's top is 25.7 um beyond the two     minor     None. The floorplan holds for LANES = 4,      macros stage, which
       halos below the inner row, so a core              the planned count.                            stops on overlapping

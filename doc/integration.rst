@@ -78,14 +78,14 @@ pins. Inside the block both trees start there. Insertion delay is at most
 The chip must allow for the insertion delay that the final clock check of
 the release run measures. That check counts from the input of the
 ``sg13g2_buf_4`` that the SDC places at each clock pin, on the sign-off
-run's extraction. The figures of run f09b are given in the following
+run's extraction. The figures of run f10 are given in the following
 table.
 
 =======  ================  =========
 Corner   Insertion delay   Skew
 =======  ================  =========
-slow     2.720 ns          0.530 ns
-fast     1.182 ns          0.230 ns
+slow     2.745 ns          0.537 ns
+fast     1.193 ns          0.238 ns
 =======  ================  =========
 
 The Liberty views carry the insertion delay of their own
@@ -269,7 +269,7 @@ The two revisions share every mask below Metal1. ``make xor`` compares the
 B1 GDS with the B0 GDS flat, on every layer and datatype below Metal1 that
 either file holds, by number, so a layer unknown to the kit counts as well.
 It fails on any difference there and lists the differences from Metal1 to
-TopMetal2 for information. The result on the databases of run f09b is in
+TopMetal2 for information. The result on the databases of run f10 is in
 runs/b1.rst.
 
 11 Hand-off Views

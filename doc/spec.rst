@@ -541,7 +541,9 @@ and ends at both address inputs, has one area above their pin edges. With
 DT0 at the west end of the inner row, 474 um from DT1, the decoder spread
 between the two pin edges and run f07 missed setup by 0.389 ns at DT1's
 address. In run f09 its cells still spread over about 480 um, and the path
-misses setup by 0.255 ns (f09b). The decoder and dequantizer sit above DT0 and
+missed setup by 0.255 ns (f09b). The ECO stage buffers the single-size
+gates that drive long wires on that path, and run f10 meets it with
+0.041 ns to spare. The decoder and dequantizer sit above DT0 and
 DT1, near the west pins.
 The requantizer, encoder and packer sit over QT and EC, and the output
 stage sits in the 160 um channel between OB0 and OB1, near the east pins. The

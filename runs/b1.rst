@@ -149,3 +149,32 @@ and +0.282 ns of hold with the bit at 1.
       10     0  Metal2.drawing     metal     12922006     12922129       242.6010       258  info
       50     0  Metal4.drawing     metal       506894       506986       386.6388        47  info
    XOR PASS: 0 of 11 base layers differ, 9 metal layers differ (information)
+
+f10-b1
+======
+
+Revision B1 was built by ``make b1`` from the final database of run f10.
+The stage took the same groups and cells as on f09b, since the placement
+round the register file and the requantizer is the same:
+
+::
+
+   rounding group  spare_10_1
+   flag group      spare_7_15
+   enable group    spare_6_15
+   reset           net30310
+   round       1 cells  spare_10_1_tiehi0 (sg13g2_tiehi)
+   saturate   19 cells  12 inverters, 2 nand2, 2 mux2, 2 scan flops, 1 tiehi
+   rerouted nets   39
+   router markers  0
+   antenna nets    none of the rerouted nets
+
+Its sign-off run (``signoff run signoff/sre_b1.toml -j 4 --record``, beside
+that of B0) ended SIGNOFF PASS with 30 checks passed, frozen among them
+(0 changes of placement, base layers, pins, outline, TopVia1, TopMetal1,
+TopVia2 and TopMetal2), equiv and rtl against the patched RTL, all eight
+bench runs with the b1 run, and the gate-level netlists. Setup reads
++0.043 ns at the slow corner, hold +0.052 ns at the fast corner, IR drop
+0.145% (1.74 mV), power 85.3 mW and DRC 0. The rounding carry on the
+sign-off extraction of f10 reads +2.630 ns of setup and +0.282 ns of hold
+with the bit at 1.

@@ -111,6 +111,10 @@ f09c   d286ef0  f09's extraction with the   +0.064    0           +0.050     0  
                 ECO of d286ef0 (weak gates
                 buffered), flow's own
                 extraction
+f10    9abda75  make signoff in a clean     +0.041    0           +0.052     0         0       1,486,525      closure.rst, b1.rst
+                clone (ECO of fef9427),
+                both sign-off runs
+                SIGNOFF PASS (extracted)
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================
 
 The DRC column of f01 counts the router's own markers; the sign-off
