@@ -178,3 +178,15 @@ bench runs with the b1 run, and the gate-level netlists. Setup reads
 0.145% (1.74 mV), power 85.3 mW and DRC 0. The rounding carry on the
 sign-off extraction of f10 reads +2.630 ns of setup and +0.282 ns of hold
 with the bit at 1.
+
+``make xor`` on the f10 pair gives:
+
+::
+
+   layer dtype  name               group     shapes A     shapes B        XOR um2 XOR polys  result
+       1     0  Activ.drawing      base      16748015     16748015         0.0000         0  same
+       5     0  GatPoly.drawing    base      13349753     13349753         0.0000         0  same
+       6     0  Cont.drawing       base      26701749     26701749         0.0000         0  same
+      10     0  Metal2.drawing     metal     12922858     12922968       225.8637       249  info
+      50     0  Metal4.drawing     metal       506877       506981       432.9663        55  info
+   XOR PASS: 0 of 11 base layers differ, 9 metal layers differ (information)
