@@ -186,12 +186,16 @@ XOR_BUILD    ?= build/xor
 KLAYOUT      ?= klayout
 VIEW_THREADS := 4
 VIEW_CORNERS := slow fast
+VIEW_MODES   := func shift
+STA          ?= sta
 VIEW_FILES   := sre.gds sre.lef sre.v sre.pg.v sre_func.sdc sre_shift.sdc \
                 $(foreach corner,$(VIEW_CORNERS),sre_$(corner).lib sre_$(corner).spef)
 
-.PHONY: views views-b0 views-b1 xor
+.PHONY: views views-b0 views-b1 views-check views-check-b0 views-check-b1 xor
 
 views: views-b0 views-b1
+
+views-check: views-check-b0 views-check-b1
 
 # Each corner's Liberty and SPEF come from a session of their own
 define revision_views
@@ -201,9 +205,23 @@ $(VIEWS_BUILD)/$(1)/sre.gds: $(2)/sre.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_BUILD)/$(1)/%.sdc: constraints/%.sdc
+# The SDC stands alone: the clock-arrival procedure's choice on this
+# database is written out as plain reference pins
+$(VIEWS_BUILD)/$(1)/sre_%.sdc $(VIEWS_BUILD)/$(1)/sre_%_slack.tsv: constraints/sre_%.sdc \
+    $(2)/sre.gds flow/views_sdc.tcl scripts/timing_rows.tcl $(SETTINGS) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(1)/sre_$(corner).spef)
+	VIEW_DB=$(2) VIEW_OUT=$$(@D) VIEW_MODE=$$* THREADS=$(VIEW_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) -log $$(@D)/sdc_$$*.log flow/views_sdc.tcl
+
+# Each SDC timed in plain OpenSTA from the views alone, one corner at a time
+views-check-$(1): $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(1)/check/$(mode)_$(corner).log))
+
+$(VIEWS_BUILD)/$(1)/check/%.log: $(addprefix $(VIEWS_BUILD)/$(1)/,$(VIEW_FILES) $(foreach mode,$(VIEW_MODES),sre_$(mode)_slack.tsv)) \
+    scripts/check_views_sdc.tcl scripts/timing_rows.tcl
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	VIEWS=$(VIEWS_BUILD)/$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  $(STA) -no_init -exit scripts/check_views_sdc.tcl > $$@.new 2>&1; \
+	  status=$$$$?; tail -n 20 $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
 
 $(VIEWS_BUILD)/$(1)/sre.lef $(VIEWS_BUILD)/$(1)/sre.v $(VIEWS_BUILD)/$(1)/sre.pg.v &: \
     $(2)/sre.gds flow/views.tcl $(SETTINGS)

@@ -300,14 +300,49 @@ File                Contents
                     slow model
 ``sre_fast.spef``   parasitics extracted from the routed block, read for the
                     fast model
-``sre_func.sdc``    constraints of the functional mode
-``sre_shift.sdc``   constraints of the scan shift mode
+``sre_func.sdc``    constraints of the functional mode, standing alone
+``sre_shift.sdc``   constraints of the scan shift mode, standing alone
+``sre_*_slack.tsv`` worst slack of the block's own constraints in each mode,
+                    read by ``make views-check``
 ==================  ==============================================================
 
 The timing models are written by ``write_timing_model`` in the functional
 mode, with propagated clocks and the SPEF of their corner. The SDC's
 driving cells are left out of them, so the chip's own drivers are timed at
-the top. The kit's extraction rules hold one model, so both SPEF files
-carry the same values. The SDC files are copies of the block's constraints.
-They source the sign-off command's clock-arrival procedures, which place
-each port budget at the mean clock arrival of the registers.
+the top. The kit's extraction rules hold one model, so both SPEF files come
+from the same extraction, with the capacitance unit scaled by 1.12 for the
+slow corner and 0.88 for the fast corner, as in sign-off.
+
+The block's constraints place each port budget at the mean clock arrival of
+its registers through the sign-off command's clock-arrival procedure, which
+a chip-level timer does not have. ``flow/views_sdc.tcl`` therefore writes a
+copy of each mode's constraints that stands alone. It reads the final
+database with both corners' SPEF and the block's constraints, and turns the
+procedure's result on that database into plain SDC. The line that sources
+the procedure becomes ``set_propagated_clock [all_clocks]``, and each clock's
+port delays take a ``-reference_pin`` at the register that the procedure
+chose, the one nearest the mean arrival at both corners. Clocks,
+uncertainty, derates, case analysis, drive, load, the other port delays and
+the exceptions are copied unchanged. The following lines are from B0's
+functional SDC of run f10.
+
+.. code-block:: tcl
+
+   set clk_reference [get_pins {u_transform.u_rotator.g_slot[1].u_store.g_row[0].row_q[93]$_DFF_P_/CLK}]
+
+   set_input_delay  -clock clk -reference_pin $clk_reference -max 3.8 $stream_inputs
+   set_input_delay  -clock clk -reference_pin $clk_reference -min 0.0 $stream_inputs
+
+The generator stops if the copy still holds a ``source``, an absolute path
+or a procedure call. ``make views-check`` then loads each SDC in plain
+OpenSTA with only ``sre.v``, the kit's cell and SRAM Liberty of one corner
+and that corner's SPEF. It fails on an endpoint without a check, on a port
+without a port delay other than the two resets (whose paths have a maximum
+delay instead), and on any difference from the block's own constraints in
+the worst slack or the number of endpoints, for every clock and check, over
+the port paths and over all paths.
+
+Sign-off times each corner in a session of its own, where the procedure
+picks the register nearest that corner's mean. Its port slack can therefore
+differ from that of the hand-off SDC by a few picoseconds (up to 3 ps in
+run f10).

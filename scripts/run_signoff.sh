@@ -30,10 +30,15 @@ step floorplan  make check THREADS="$threads"
 # Revision B1 from the B0 final database, then both sign-off runs side by
 # side with half the threads each
 step b1         make b1 THREADS="$threads"
+# RECORD=1 writes the figures of both runs into runs/signoff.csv
 half=$(( (threads + 1) / 2 ))
-signoff run signoff/sre.toml -j "$half" > build/signoff_sre.log 2>&1 &
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+signoff run signoff/sre.toml -j "$half" "${record[@]}" > build/signoff_sre.log 2>&1 &
 b0_run=$!
-signoff run signoff/sre_b1.toml -j "$half" > build/signoff_sre_b1.log 2>&1 &
+signoff run signoff/sre_b1.toml -j "$half" "${record[@]}" > build/signoff_sre_b1.log 2>&1 &
 b1_run=$!
 step signoff    wait "$b0_run"
 tail -n 40 build/signoff_sre.log
@@ -58,8 +63,9 @@ step b1_round   env DB="$final/sre.odb" THREADS="$threads" \
 # Base-layer XOR of B1 against B0
 step xor        make xor
 
-# Hand-off views of both revisions
+# Hand-off views of both revisions, and their SDC timed from the views alone
 step views      make views
+step views_sdc  make views-check
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
