@@ -1,0 +1,108 @@
+# ==============================================================================
+# unit_cells.py        Cells of the synthesized netlist by unit
+# ==============================================================================
+
+import collections
+import re
+import sys
+
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+COLUMNS = ["logic", "flop", "gate", "tiehi", "tielo", "buffer", "macro"]
+
+# Units of the size table in the specification
+GROUPS = [
+    ("stream input, decoder, tables", ["u_front.u_stream_in", "u_front.u_huff_dec", "u_dt0", "u_dt1", "u_front"]),
+    ("dequantizer, fill writer", ["u_front.u_dequant", "u_front.u_fill_writer"]),
+    ("tile buffer, read sequencer", ["u_transform.u_tile_buf", "u_transform.u_read_seq", "u_transform"]),
+    ("resizer", ["u_transform.u_resizer"]),
+    ("rotator", ["u_transform.u_rotator"]),
+    ("requantizer, QT", ["u_back.u_requant", "u_qt"]),
+    ("encoder, EC, packer, output band", ["u_back.u_huff_enc", "u_ec", "u_back.u_packer", "u_back.u_out_band", "u_back"]),
+    ("registers, control, resets, ports", None),
+]
+
+
+def kind(master):
+    if master.startswith("RM_"):
+        return "macro"
+    for pattern, name in (("tiehi", "tiehi"), ("tielo", "tielo"), ("dfrbp", "flop"), ("lgcp", "gate")):
+        if pattern in master:
+            return name
+    if master.startswith("sg13g2_buf_"):
+        return "buffer"
+    return "logic"
+
+
+def unit_of(name):
+    parts = name.split(".")
+    if len(parts) == 1:
+        return "top"
+    if parts[0] in ("u_front", "u_transform", "u_back") and parts[1].startswith("u_"):
+        return ".".join(parts[:2])
+    return parts[0]
+
+
+def is_output(master, pin):
+    return pin in OUTPUT_PINS or (master.startswith("RM_") and pin.startswith("A_DOUT"))
+
+
+# Instances and the instances that each net drives
+text = open(sys.argv[1]).read()
+instance_pattern = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+instances = []
+sinks = collections.defaultdict(list)
+for match in instance_pattern.finditer(text):
+    master, name, body = match.group(1), match.group(2).lstrip("\\"), match.group(3)
+    outputs = []
+    for pin, nets in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body):
+        for net in re.findall(r"\\\S+|[^\s{},]+", nets):
+            if is_output(master, pin):
+                outputs.append(net)
+            else:
+                sinks[net].append(len(instances))
+    instances.append((master, name, outputs))
+
+# Flops, gates and macros keep their RTL names. Every other cell joins the
+# unit that most of the cells it drives belong to, repeated until none changes.
+unit = {}
+for index, (master, name, outputs) in enumerate(instances):
+    if not re.match(r"_\d+_$", name):
+        unit[index] = unit_of(name)
+for sweep in range(100):
+    changed = 0
+    for index, (master, name, outputs) in enumerate(instances):
+        if index in unit:
+            continue
+        votes = collections.Counter(unit[sink] for net in outputs for sink in sinks.get(net, []) if sink in unit)
+        if votes:
+            unit[index] = votes.most_common(1)[0][0]
+            changed += 1
+    if not changed:
+        break
+
+counts = collections.defaultdict(collections.Counter)
+for index, (master, name, outputs) in enumerate(instances):
+    counts[unit.get(index, "top")][kind(master)] += 1
+
+# Table
+grouped = {}
+listed = set()
+for title, members in GROUPS:
+    if members is not None:
+        grouped[title] = sum((counts[member] for member in members), collections.Counter())
+        listed.update(members)
+rest = [name for name in counts if name not in listed]
+grouped[GROUPS[-1][0]] = sum((counts[name] for name in rest), collections.Counter())
+
+width = max(len(title) for title, members in GROUPS)
+rule = "=" * width + "  " + "  ".join("=" * 7 for column in COLUMNS + ["total"])
+print(rule)
+print(f"{'Units':<{width}}  " + "  ".join(f"{column.capitalize():>7}" for column in COLUMNS + ["total"]))
+print(rule)
+total = collections.Counter()
+for title, members in GROUPS:
+    row = grouped[title]
+    total += row
+    print(f"{title:<{width}}  " + "  ".join(f"{row[column]:>7,}" for column in COLUMNS) + f"  {sum(row.values()):>7,}")
+print(f"{'Total':<{width}}  " + "  ".join(f"{total[column]:>7,}" for column in COLUMNS) + f"  {sum(total.values()):>7,}")
+print(rule)
