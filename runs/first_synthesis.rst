@@ -40,3 +40,34 @@ below the locked ceiling of 62,000. The core grows with it (section 11.1 of
 the specification): the scan-replaced cell area of 1.016 mm2 with 303 spare
 groups and the macros gives a core of 2488.32 x 1557.36 um at 52.9%, against
 the 2260 x 1413 um of the first estimate.
+
+Undriven Wires in the Requantizer
+=================================
+
+Every synthesis prints 75 warnings of the following form, all from the
+first ``check`` pass of ``flow/synth.tcl``, which runs just after the
+register arrays are mapped. The lines below are from the synthesis of run
+f10 (flow at commit d286ef0).
+
+.. code-block:: text
+
+   Mapping memory \u_back.u_requant.wait_magnitude in module \sre:
+     created 3 $dff cells and 0 static cells of width 12.
+     read interface: 0 $dff and 18 $mux cells.
+   Warning: Wire sre.$memory\u_back.u_requant.wait_magnitude$rdmux[0][1][0]$a$20728 [11] is used but has no driver.
+   Found and reported 75 problems.
+
+The wait stages keep ``wait_sign`` and ``wait_magnitude`` as arrays indexed
+1 to 3. ``memory_map`` turns each array into three flop words with a 2-bit
+address and gives every read a multiplexer over all four addresses. Address
+0 holds no word, so input A of the first multiplexer level is a wire with no
+driver, one per bit and read. ``wait_magnitude`` is read six times (stages 2
+and 3 and the four partial products) and ``wait_sign`` three times, which
+gives 6 x 12 + 3 x 1 = 75 wires.
+
+Every read of these arrays uses a constant index, so the next ``opt`` passes
+reduce each multiplexer to the word that it selects and remove the
+undriven input with it. The later ``check`` passes of the same log report
+``Found and reported 0 problems`` (after generic synthesis and after
+mapping). The wires therefore change no logic. The sign-off ``equiv`` and
+``rtl`` checks of f10, which compare the netlist with the RTL, both pass.
