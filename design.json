@@ -77,7 +77,8 @@
       "+test=codes",
       "+test=malformed",
       "+test=races",
-      "+test=resets"
+      "+test=resets",
+      "+test=slots"
     ]
   },
   "spec": "doc/spec.rst",

@@ -296,6 +296,13 @@ writer of the next tile pauses for each cycle that the held blocks need the
 port, and it clears rows 256 to 511 only after the last of them has been
 read back. Neither the order of the passes nor their rounding changes.
 
+The rotator holds three output blocks, one in each of its slots. The last
+pass of a job whose blocks are not held starts as soon as the resizer can
+take a pass and a slot is free for each block it makes. A slot is free once
+the emission of its block has started, and the pass writes each row of it
+only after the emission has read that row. The three slots are alike, so the
+slot that a block takes never changes the cycle at which a pass starts.
+
 5.4 Product count
 -----------------
 
