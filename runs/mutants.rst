@@ -43,3 +43,68 @@ caught by the codes run. The two survivors are the ``wait_valid`` and
 ``slot_free[1]`` mutants of the table above (now at
 ``sre_read_seq.sv:425``); every bench run, the rate checks of the scales
 run included, passes with each of them.
+
+Slots Run
+=========
+
+The ``slot_free[1]`` mutant lets the last pass of a job start only when slot
+0 or 2 is free, so a pass that is due while slot 1 alone is free, its block
+being emitted and slots 0 and 2 full, waits for the next block's emission.
+At scale 1 with sparse tiles this state recurs at every tile, since the
+copy passes run three blocks ahead of the emission. The delayed pass is the
+one that releases the tile's bank, so the next tile but one is taken later
+at ``s_axis``, while the output words keep their cycles. The specification
+did not state when a last pass starts, and section 5.3 now does: a slot is
+free once the emission of its block has started, and the three slots are
+alike. The slots run (``+test=slots``) sends twelve smoke tiles back to back
+and requires each pair of tiles, from the seventh tile on, to repeat the
+timing of the pair before it word for word, at ``s_axis`` and at
+``m_axis``. Each tile of 64 blocks moves the slot order by one, so the six
+compared tiles cover each slot in each place.
+
+The following table gives the slots run on the RTL and on a copy with each
+mutant, built as the sign-off builds the bench.
+
+==========================  =====================  =========================================
+RTL                         Start values           Slots run
+==========================  =====================  =========================================
+as written                  zeros, ones, seeds     ``BENCH PASS``
+                            2 and 5
+``slot_free[1]`` mutant     zeros, ones, seeds     ``BENCH FAIL``, 6 checks: input word 0
+                            2 and 5                of tile 6 taken 8167 cycles after that of
+                                                   tile 4, its header 8192 after
+``step_coef`` mutant        ones, seeds 3 and 4    ``BENCH PASS``
+``step_coef`` mutant        zeros, seeds 1, 2, 5   ``BENCH FAIL``, output words differ
+==========================  =====================  =========================================
+
+The ``wait_valid`` mutant stays. The sign-off starts every mutant run with
+all flops at 1 (``+verilator+rand+reset+1``), so ``step_coef`` reads 1 and
+every item is taken for a coefficient. Aborts are handled ahead of
+coefficients, so the only item it changes is the EOB or ZRL that ends a
+tile's last block. That item has the value 0 and is written at a zigzag
+index that the block leaves zero, so no coefficient changes, and the fill of
+the tile ends one clk cycle later. At the ports an output packet then leaves
+one cycle later where the drain waits for that fill (smoke, resize and
+longcodes cases), and input words are taken one cycle later where the input
+waits for a bank (resize case). The workload, scales and rates cases give
+the same cycle for every word. The specification fixes no latency to the
+cycle, so no test can ask for that one, and since the mutant does change an
+output cycle, no equivalence proof can stand for it. With a start of zeros
+it drops every coefficient and every run fails.
+
+With the slots run the check catches 30 of 30 mutants over all modules and
+19 of 20 in control logic (``signoff run signoff/sre.toml --only
+bench,coverage,mutants``), with the ``slot_free[1]`` mutant (number 100)
+caught by ``test=slots``. The report reads as follows.
+
+.. code-block:: text
+
+   PASS  bench        12 of 12 items passed, 91 s
+   PASS  coverage     3 of 3 items passed, 92 s
+   PASS  mutants      2 of 2 items passed, 362 s
+           note: survivor 92 (control): rtl/sre_dequant.sv:231: u_front.u_dequant.wait_valid
+           stuck at 0 as the condition of 'if (wait_valid) begin', in the logic of
+           u_front.u_dequant.step_coef
+
+The slots run is not in the bench list of revision B1, whose expected
+words differ from the smoke case's B0 words wherever rounding differs.
