@@ -106,5 +106,5 @@ caught by ``test=slots``. The report reads as follows.
            stuck at 0 as the condition of 'if (wait_valid) begin', in the logic of
            u_front.u_dequant.step_coef
 
-The slots run is not in the bench list of revision B1, whose expected
-words differ from the smoke case's B0 words wherever rounding differs.
+The slots run was not added to the bench list of revision B1, since the
+smoke case holds the words of revision B0. It has not been run on B1.
