@@ -106,5 +106,8 @@ caught by ``test=slots``. The report reads as follows.
            stuck at 0 as the condition of 'if (wait_valid) begin', in the logic of
            u_front.u_dequant.step_coef
 
-The slots run was not added to the bench list of revision B1, since the
-smoke case holds the words of revision B0. It has not been run on B1.
+Revision B1 runs the slots run too, on the smoke case that the B1 model
+generates. The B1 testbench patch (``eco/11_tb_b1.patch``) was rebased onto
+the new testbench, since its table row no longer applied, and
+``signoff run signoff/sre_b1.toml --only bench`` passed 13 of 13 items,
+``test=slots`` among them.
