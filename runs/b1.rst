@@ -190,3 +190,11 @@ with the bit at 1.
       10     0  Metal2.drawing     metal     12922858     12922968       225.8637       249  info
       50     0  Metal4.drawing     metal       506877       506981       432.9663        55  info
    XOR PASS: 0 of 11 base layers differ, 9 metal layers differ (information)
+
+Run f11 rebuilt B1 from the rebuilt f10 database with the same result
+(1 cell for the rounding, 19 for the flag, 39 nets rerouted, 0 router
+markers, final DEF equal to that of f10). Its sign-off run in ``make
+signoff`` at commit 690384b, now with the slots run among its nine bench
+runs, and its release run both ended SIGNOFF PASS with 31 checks passed
+(setup +0.043 ns, hold +0.052 ns). ``make xor`` again found 0 of 11 base
+layers different (runs/closure.rst, f11).

@@ -115,6 +115,11 @@ f10    9abda75  make signoff in a clean     +0.041    0           +0.052     0  
                 clone (ECO of fef9427),
                 both sign-off runs
                 SIGNOFF PASS (extracted)
+f11    690384b  rebuild of f10 from an      +0.041    0           +0.052     0         0       1,486,525      closure.rst, b1.rst,
+                empty build folder, make                                                                                 views_sdc.rst
+                signoff, both sign-off and
+                release runs SIGNOFF PASS
+                (extracted)
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================
 
 The DRC column of f01 counts the router's own markers; the sign-off
