@@ -244,3 +244,76 @@ xor: $(B0_DIR)/sre.gds $(B1_DIR)/sre.gds
 	@mkdir -p $(XOR_BUILD)
 	$(KLAYOUT) -b -r scripts/xor_base_layers.py -rd a=$(B0_DIR)/sre.gds -rd b=$(B1_DIR)/sre.gds \
 	  -rd report=$(XOR_BUILD)/xor.rpt -rd threads=$(VIEW_THREADS)
+
+# ------------------------------------------------------------------------------
+# Revision C0
+# ------------------------------------------------------------------------------
+
+# C0 runs copies of the stage scripts on its own settings, with the c0/flow
+# patches applied, into a build folder of its own. Its stamps hash those
+# copies, so a change of a shared stage or of a patch redoes the stage.
+C0_BUILD    ?= build/c0
+C0_FLOW     := $(C0_BUILD)/flow
+C0_SOURCES  := $(C0_BUILD)/src
+C0_SETTINGS := c0/flow/settings.tcl
+C0_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_c0.json"))["files"]))')
+C0_STAGES   := floorplan macros pins pdn global_place ties spares scan detail_place \
+               cts post_cts global_route detail_route antenna extract eco fill final
+C0_RUN       = FLOW_BUILD=$(C0_FLOW) $(OPENROAD) -exit -no_init -threads $(THREADS)
+
+# Tie cells are regrouped by tile once placed, ahead of the spare groups
+c0_previous_ties   := global_place/sre.odb
+c0_previous_spares := ties/sre.odb
+
+.PHONY: c0 c0-signoff c0-synth $(addprefix c0-,$(C0_STAGES)) c0-ci-flow c0-check c0-feeds views-c0 views-check-c0
+
+$(C0_SOURCES)/inputs.sha: FORCE
+	$(call stamp,$(filter-out $(SETTINGS),$(wildcard flow/*.tcl)) $(wildcard c0/flow/*.tcl c0/flow/*.patch) scripts/apply_c0_flow.sh)
+
+$(C0_SOURCES)/flow/applied: $(C0_SOURCES)/inputs.sha
+	scripts/apply_c0_flow.sh $(C0_SOURCES)
+	@touch $@
+
+$(C0_FLOW)/synth/inputs.sha: $(C0_SOURCES)/flow/applied FORCE
+	$(call stamp,$(C0_RTL) $(C0_SOURCES)/flow/synth.tcl $(C0_SETTINGS) scripts/share_ties.py)
+
+$(C0_FLOW)/synth/sre.v: $(C0_FLOW)/synth/inputs.sha
+	FLOW_BUILD=$(C0_FLOW) RTL_FILES="$(C0_RTL)" \
+	  $(YOSYS) -q -l $(C0_FLOW)/synth/synth.log -c $(C0_SOURCES)/flow/synth.tcl
+
+define c0_stage_stamp
+$(C0_FLOW)/$(1)/inputs.sha: $(C0_FLOW)/$(2) $(C0_SOURCES)/flow/applied FORCE
+	$$(call stamp,$(C0_FLOW)/$(2) $(C0_SOURCES)/flow/$(1).tcl $(C0_SETTINGS) $(timed_$(1)) $(sourced_$(1)))
+endef
+$(foreach stage,$(C0_STAGES),$(eval $(call c0_stage_stamp,$(stage),$(or $(c0_previous_$(stage)),$(previous_$(stage))))))
+
+$(C0_FLOW)/%/sre.odb: $(C0_FLOW)/%/inputs.sha
+	$(C0_RUN) -log $(C0_FLOW)/$*/$*.log $(C0_SOURCES)/flow/$*.tcl
+
+$(C0_FLOW)/eco/sre.odb: $(C0_FLOW)/eco/inputs.sha
+	ECO_INPUT=extract ECO_OUTPUT=eco/round1 \
+	  $(C0_RUN) -log $(C0_FLOW)/eco/round1.log $(C0_SOURCES)/flow/eco.tcl
+	ECO_INPUT=eco/round1 ECO_OUTPUT=eco \
+	  $(C0_RUN) -log $(C0_FLOW)/eco/eco.log $(C0_SOURCES)/flow/eco.tcl
+
+c0-synth: $(C0_FLOW)/synth/sre.v
+$(foreach stage,$(C0_STAGES),$(eval c0-$(stage): $(C0_FLOW)/$(stage)/sre.odb))
+
+c0-ci-flow: c0-global_place
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(C0_FLOW)/global_place/sre.odb $(C0_SETTINGS)
+
+c0-check: c0-scan
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(C0_FLOW)/scan/sre.odb $(C0_SETTINGS)
+
+# Feed points of C0's IR-drop check, committed as signoff/sre_c0_feeds.toml
+c0-feeds: c0-pdn
+	$(OPENROAD) -python -exit scripts/feed_points.py $(C0_FLOW)/pdn/sre.odb signoff/sre_c0_feeds.toml
+
+c0: c0-final
+
+# Landing checks of C0 and its whole flow with sign-off, as for B0
+c0-signoff:
+	scripts/run_signoff_c0.sh
+
+C0_DIR ?= $(C0_FLOW)/final
+$(eval $(call revision_views,c0,$(C0_DIR)))

@@ -2,6 +2,7 @@
 # check_floorplan.py        Placed design against floorplan and scan targets
 # ==============================================================================
 
+import math
 import re
 import sys
 
@@ -52,25 +53,38 @@ def check(condition, message):
     return bool(condition)
 
 
-def settings():
-    with open(SETTINGS) as file:
+def settings(path):
+    with open(path) as file:
         text = file.read()
-    found = re.findall(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M)
-    return {name: value.strip("{}").split() for name, value in found}
+    values = {}
+    for match in re.finditer(r"^source\s+(\S+)|^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
+        if match.group(1):
+            values.update(settings(match.group(1)))
+        else:
+            values[match.group(2)] = match.group(3).strip("{}").split()
+    return values
 
 
 def master_area(master, units):
     return master.getWidth() * master.getHeight() / units / units
 
 
-def main(path):
+def grid_down(value, pitch):
+    return round(math.floor(value / pitch + 1e-6) * pitch * 1000) / 1000
+
+
+def grid_up(value, pitch):
+    return round(math.ceil(value / pitch - 1e-6) * pitch * 1000) / 1000
+
+
+def main(path, settings_path):
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     block = db.getChip().getBlock()
     units = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     um = lambda value: value / units
-    flow = settings()
+    flow = settings(settings_path)
 
     # --------------------------------------------------------------------------
     # Flow settings
@@ -111,6 +125,57 @@ def main(path):
     start = (cell_area + spare_area + macro_area) / (width * height)
     check(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
           f"starting utilization {100 * start:.2f}% (cells {cell_area:.0f}, spares {spare_area:.0f}, macros {macro_area:.0f} um2)")
+
+    # --------------------------------------------------------------------------
+    # Outline against the macro rows
+    # --------------------------------------------------------------------------
+
+    # Smallest core that takes each row as the floorplan stage places it,
+    # found by growing the core a site or a row at a time
+    size = {}
+    for name, pattern, master in zip(flow["macros"][0::3], flow["macros"][1::3], flow["macros"][2::3]):
+        found = db.findMaster(master)
+        size[name] = (um(found.getWidth()), um(found.getHeight())) if found else None
+    missing = [name for name, value in size.items() if value is None]
+    if check(not missing, "macro masters of the flow settings in the database" + (f", {missing[0]} missing" if missing else "")):
+        site, row = float(flow["site_width"][0]), float(flow["row_height"][0])
+        halo = float(flow["halo"][0])
+        gap = 2 * halo
+        tb_w, tb_h = size["tb0a"]
+        ob_w, ob_h = size["ob0"]
+        passage_min = float(flow["passage_min"][0])
+        bank, band = float(flow["bank_channel"][0]), float(flow["band_channel"][0])
+
+        def inner_fits(core_width):
+            tbb_x = grid_down(core_width - tb_w, site)
+            return grid_down(tbb_x - gap - tb_w, site) >= passage_min
+
+        def south_fits(core_width):
+            x = grid_up(float(flow["pin_corner"][0]), site)
+            for name in ("dt0", "dt1", "qt"):
+                x = grid_up(x + size[name][0] + gap, site)
+            return grid_down(core_width - ob_w, site) - (x + size["ec"][0]) >= gap
+
+        def stack_fits(rows):
+            north_y = grid_down(rows * row - tb_h, row)
+            inner_y = grid_down(north_y - bank - tb_h, row)
+            return inner_y - (grid_up(ob_h + band, row) + ob_h) >= gap
+
+        inner_sites = south_sites = stack_rows = 1
+        while not inner_fits(inner_sites * site):
+            inner_sites += 1
+        while not south_fits(south_sites * site):
+            south_sites += 1
+        while not stack_fits(stack_rows):
+            stack_rows += 1
+        rows = round(height / row)
+        check(width >= inner_sites * site - 1e-3,
+              f"inner row: TB1a, TB1b and the {passage_min:.0f} um passage need a core {inner_sites * site:.2f} um wide, core {width:.2f} um")
+        check(width >= south_sites * site - 1e-3,
+              f"south row: DT0, DT1, QT, EC and OB0 with {halo:.0f} um halos need a core {south_sites * site:.2f} um wide, core {width:.2f} um")
+        check(rows >= stack_rows,
+              f"east stack: with the {bank:.0f} um bank channel TB1b clears OB1's halo from {stack_rows} rows "
+              f"({stack_rows * row:.1f} um) high, core {rows} rows ({height:.2f} um)")
 
     # --------------------------------------------------------------------------
     # Macros
@@ -286,6 +351,6 @@ def may_be_first_stage(inst):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1])
+    main(sys.argv[1], sys.argv[2] if len(sys.argv) > 2 else SETTINGS)
     print(f"{len(failures)} failure(s)")
     sys.exit(1 if failures else 0)

@@ -36,6 +36,8 @@ def main():
     parser = argparse.ArgumentParser(description="Unknown control outputs of sre after reset")
     parser.add_argument("--mutate", nargs=2, metavar=("FILE", "SED"),
                         help="compile FILE from a copy edited by the sed expression SED")
+    parser.add_argument("--design", default="design.json",
+                        help="design description whose RTL is checked (design_c0.json for revision C0)")
     arguments = parser.parse_args()
     start = time.monotonic()
 
@@ -43,7 +45,7 @@ def main():
     # Sources
     # --------------------------------------------------------------------------
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / arguments.design).read_text())
     rtl = [ROOT / name for name in design["files"]]
 
     pdk = os.environ.get("PDK_ROOT")
@@ -68,14 +70,14 @@ def main():
     # --------------------------------------------------------------------------
 
     run_name = "mutant" if arguments.mutate else "base"
-    work = BUILD / run_name
+    work = BUILD / Path(arguments.design).stem / run_name
     work.mkdir(parents=True, exist_ok=True)
 
     if arguments.mutate:
         source, expression = arguments.mutate
         original = (ROOT / source).resolve()
         if original not in rtl:
-            fail(f"{source} is not an RTL file of design.json")
+            fail(f"{source} is not an RTL file of {arguments.design}")
         edited = subprocess.run(["sed", "-e", expression, str(original)],
                                 capture_output=True, text=True)
         if edited.returncode != 0:

@@ -46,63 +46,84 @@ def is_output(master, pin):
     return pin in OUTPUT_PINS or (master.startswith("RM_") and pin.startswith("A_DOUT"))
 
 
-# Instances and the instances that each net drives
-text = open(sys.argv[1]).read()
-instance_pattern = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
-instances = []
-sinks = collections.defaultdict(list)
-for match in instance_pattern.finditer(text):
-    master, name, body = match.group(1), match.group(2).lstrip("\\"), match.group(3)
-    outputs = []
-    for pin, nets in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body):
-        for net in re.findall(r"\\\S+|[^\s{},]+", nets):
-            if is_output(master, pin):
-                outputs.append(net)
-            else:
-                sinks[net].append(len(instances))
-    instances.append((master, name, outputs))
+def read_netlist(path):
+    """Instances as (master, name, output nets), and the instances that each net drives"""
+    text = open(path).read()
+    instance_pattern = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+    instances = []
+    sinks = collections.defaultdict(list)
+    for match in instance_pattern.finditer(text):
+        master, name, body = match.group(1), match.group(2).lstrip("\\"), match.group(3)
+        outputs = []
+        for pin, nets in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body):
+            for net in re.findall(r"\\\S+|[^\s{},]+", nets):
+                if is_output(master, pin):
+                    outputs.append(net)
+                else:
+                    sinks[net].append(len(instances))
+        instances.append((master, name, outputs))
+    return instances, sinks
 
-# Flops, gates and macros keep their RTL names. Every other cell joins the
-# unit that most of the cells it drives belong to, repeated until none changes.
-unit = {}
-for index, (master, name, outputs) in enumerate(instances):
-    if not re.match(r"_\d+_$", name):
-        unit[index] = unit_of(name)
-for sweep in range(100):
-    changed = 0
+
+def units(instances, sinks):
+    """Unit of each instance index. Flops, gates and macros keep their RTL
+    names. Every other cell joins the unit that most of the cells it drives
+    belong to, repeated until none changes."""
+    unit = {}
     for index, (master, name, outputs) in enumerate(instances):
-        if index in unit:
-            continue
-        votes = collections.Counter(unit[sink] for net in outputs for sink in sinks.get(net, []) if sink in unit)
-        if votes:
-            unit[index] = votes.most_common(1)[0][0]
-            changed += 1
-    if not changed:
-        break
+        if not re.match(r"_\d+_$", name):
+            unit[index] = unit_of(name)
+    for sweep in range(100):
+        changed = 0
+        for index, (master, name, outputs) in enumerate(instances):
+            if index in unit:
+                continue
+            votes = collections.Counter(unit[sink] for net in outputs for sink in sinks.get(net, []) if sink in unit)
+            if votes:
+                unit[index] = votes.most_common(1)[0][0]
+                changed += 1
+        if not changed:
+            break
+    return unit
 
-counts = collections.defaultdict(collections.Counter)
-for index, (master, name, outputs) in enumerate(instances):
-    counts[unit.get(index, "top")][kind(master)] += 1
 
-# Table
-grouped = {}
-listed = set()
-for title, members in GROUPS:
-    if members is not None:
-        grouped[title] = sum((counts[member] for member in members), collections.Counter())
-        listed.update(members)
-rest = [name for name in counts if name not in listed]
-grouped[GROUPS[-1][0]] = sum((counts[name] for name in rest), collections.Counter())
+def group_of(unit_name):
+    for title, members in GROUPS:
+        if members is not None and unit_name in members:
+            return title
+    return GROUPS[-1][0]
 
-width = max(len(title) for title, members in GROUPS)
-rule = "=" * width + "  " + "  ".join("=" * 7 for column in COLUMNS + ["total"])
-print(rule)
-print(f"{'Units':<{width}}  " + "  ".join(f"{column.capitalize():>7}" for column in COLUMNS + ["total"]))
-print(rule)
-total = collections.Counter()
-for title, members in GROUPS:
-    row = grouped[title]
-    total += row
-    print(f"{title:<{width}}  " + "  ".join(f"{row[column]:>7,}" for column in COLUMNS) + f"  {sum(row.values()):>7,}")
-print(f"{'Total':<{width}}  " + "  ".join(f"{total[column]:>7,}" for column in COLUMNS) + f"  {sum(total.values()):>7,}")
-print(rule)
+
+def main(path):
+    instances, sinks = read_netlist(path)
+    unit = units(instances, sinks)
+    counts = collections.defaultdict(collections.Counter)
+    for index, (master, name, outputs) in enumerate(instances):
+        counts[unit.get(index, "top")][kind(master)] += 1
+
+    # Table
+    grouped = {}
+    listed = set()
+    for title, members in GROUPS:
+        if members is not None:
+            grouped[title] = sum((counts[member] for member in members), collections.Counter())
+            listed.update(members)
+    rest = [name for name in counts if name not in listed]
+    grouped[GROUPS[-1][0]] = sum((counts[name] for name in rest), collections.Counter())
+
+    width = max(len(title) for title, members in GROUPS)
+    rule = "=" * width + "  " + "  ".join("=" * 7 for column in COLUMNS + ["total"])
+    print(rule)
+    print(f"{'Units':<{width}}  " + "  ".join(f"{column.capitalize():>7}" for column in COLUMNS + ["total"]))
+    print(rule)
+    total = collections.Counter()
+    for title, members in GROUPS:
+        row = grouped[title]
+        total += row
+        print(f"{title:<{width}}  " + "  ".join(f"{row[column]:>7,}" for column in COLUMNS) + f"  {sum(row.values()):>7,}")
+    print(f"{'Total':<{width}}  " + "  ".join(f"{total[column]:>7,}" for column in COLUMNS) + f"  {sum(total.values()):>7,}")
+    print(rule)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1])
