@@ -3,6 +3,8 @@
 # ==============================================================================
 
 import collections
+import glob
+import os
 import re
 import sys
 
@@ -46,6 +48,25 @@ def is_output(master, pin):
     return pin in OUTPUT_PINS or (master.startswith("RM_") and pin.startswith("A_DOUT"))
 
 
+def liberty_areas():
+    """Area of every kit cell and SRAM macro, in um2, from the slow-corner Liberty"""
+    files = [os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib")]
+    files += glob.glob(os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_*_slow_1p08V_125C.lib"))
+    areas = {}
+    for path in files:
+        cell = None
+        for line in open(path):
+            found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if found:
+                cell = found.group(1)
+            found = re.match(r"\s*area\s*:\s*([0-9.]+)", line)
+            if found and cell and cell not in areas:
+                areas[cell] = float(found.group(1))
+    if not areas:
+        sys.exit("unit_cells.py: no cell areas found in the Liberty files")
+    return areas
+
+
 def read_netlist(path):
     """Instances as (master, name, output nets), and the instances that each net drives"""
     text = open(path).read()
@@ -67,11 +88,12 @@ def read_netlist(path):
 
 def units(instances, sinks):
     """Unit of each instance index. Flops, gates and macros keep their RTL
-    names. Every other cell joins the unit that most of the cells it drives
-    belong to, repeated until none changes."""
+    names. Every other cell, the flow's buffers and clock tree included,
+    joins the unit that most of the cells it drives belong to, repeated
+    until none changes."""
     unit = {}
     for index, (master, name, outputs) in enumerate(instances):
-        if not re.match(r"_\d+_$", name):
+        if "." in name or "$" in name:
             unit[index] = unit_of(name)
     for sweep in range(100):
         changed = 0
@@ -94,12 +116,15 @@ def group_of(unit_name):
     return GROUPS[-1][0]
 
 
-def main(path):
+def main(path, area=False):
     instances, sinks = read_netlist(path)
     unit = units(instances, sinks)
     counts = collections.defaultdict(collections.Counter)
+    areas = liberty_areas() if area else {}
     for index, (master, name, outputs) in enumerate(instances):
-        counts[unit.get(index, "top")][kind(master)] += 1
+        if area and master not in areas:
+            sys.exit(f"unit_cells.py: no Liberty area for {master}")
+        counts[unit.get(index, "top")][kind(master)] += areas[master] if area else 1
 
     # Table
     grouped = {}
@@ -114,16 +139,17 @@ def main(path):
     width = max(len(title) for title, members in GROUPS)
     rule = "=" * width + "  " + "  ".join("=" * 7 for column in COLUMNS + ["total"])
     print(rule)
-    print(f"{'Units':<{width}}  " + "  ".join(f"{column.capitalize():>7}" for column in COLUMNS + ["total"]))
+    print(f"{'Units (um2)' if area else 'Units':<{width}}  " + "  ".join(f"{column.capitalize():>7}" for column in COLUMNS + ["total"]))
     print(rule)
     total = collections.Counter()
     for title, members in GROUPS:
         row = grouped[title]
         total += row
-        print(f"{title:<{width}}  " + "  ".join(f"{row[column]:>7,}" for column in COLUMNS) + f"  {sum(row.values()):>7,}")
-    print(f"{'Total':<{width}}  " + "  ".join(f"{total[column]:>7,}" for column in COLUMNS) + f"  {sum(total.values()):>7,}")
+        print(f"{title:<{width}}  " + "  ".join(f"{row[column]:>7,.0f}" for column in COLUMNS) + f"  {sum(row.values()):>7,.0f}")
+    print(f"{'Total':<{width}}  " + "  ".join(f"{total[column]:>7,.0f}" for column in COLUMNS) + f"  {sum(total.values()):>7,.0f}")
     print(rule)
 
 
+# python3 scripts/unit_cells.py NETLIST.v [--area]
 if __name__ == "__main__":
-    main(sys.argv[1])
+    main(sys.argv[1], "--area" in sys.argv[2:])
