@@ -111,6 +111,7 @@ module sre
   sre_regfile u_regfile (
     .clk                 (axil_clk),
     .rst_n               (axil_own_rst_n),
+    .scan_en             (scan_en),
     .cross_rst_n         (axil_cross_rst_n),
     .core_in_reset       (~axil_core_rst_n),
     .s_axil_awaddr       (s_axil_awaddr),
@@ -186,6 +187,7 @@ module sre
   sre_ctrl u_ctrl (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .cross_rst_n         (core_cross_rst_n),
     .regfile_in_reset    (~core_axil_rst_n),
     .scale_rotate        (scale_rotate),
@@ -279,6 +281,7 @@ module sre
 
   sre_sram_256x64 u_ec (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (host_active ? host_ec_read : enc_ec_read),
     .write      (host_active & host_ec_write),
     .address    (host_active ? host_table_address[7:0] : enc_ec_address),
@@ -322,6 +325,7 @@ module sre
   sre_front u_front (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tkeep      (s_axis_tkeep),
     .s_axis_tlast      (s_axis_tlast),

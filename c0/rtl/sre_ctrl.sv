@@ -7,6 +7,7 @@ module sre_ctrl
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cross_rst_n,
   input  logic        regfile_in_reset,
 
@@ -203,11 +204,13 @@ module sre_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_finish & !access_write) begin
-      answer_data <= table_read_value;
-    end
-  end
+  sre_gated_register #(.WIDTH(32)) u_answer (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (access_finish & !access_write),
+    .data    (table_read_value),
+    .value   (answer_data)
+  );
 
   // ==========================================================================
   // Answer to the register file
@@ -265,13 +268,29 @@ module sre_ctrl
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_valid    <= 1'b0;
-      next_snapshot <= '0;
+      next_valid <= 1'b0;
     end else if (header_accept) begin
-      next_valid    <= 1'b1;
-      next_snapshot <= header_snapshot;
+      next_valid <= 1'b1;
     end else if (next_take) begin
-      next_valid    <= 1'b0;
+      next_valid <= 1'b0;
+    end
+  end
+
+  // The snapshot clocks only when a header is accepted
+  logic snapshot_clk;
+
+  sre_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (header_accept),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_snapshot <= '0;
+    end else begin
+      next_snapshot <= header_snapshot;
     end
   end
 

@@ -5,6 +5,7 @@
 module sre_fill_writer (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          write_valid,
   input  logic          write_coef,
@@ -58,9 +59,24 @@ module sre_fill_writer (
                            write_value, write_row, write_lane};
   assign read_after_pop = read_pointer + 3'd1;
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      queue_entry[write_pointer] <= write_entry;
+  // One clock gate for each four entries
+  for (genvar g = 0; g < DEPTH / 4; g++) begin : g_group
+    logic        group_clk;
+    logic [27:0] group_entry [4];
+
+    sre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_valid && write_pointer[2] == 1'(g)),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      group_entry[write_pointer[1:0]] <= write_entry;
+    end
+
+    for (genvar e = 0; e < 4; e++) begin : g_entry
+      assign queue_entry[4 * g + e] = group_entry[e];
     end
   end
 

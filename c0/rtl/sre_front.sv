@@ -7,6 +7,7 @@ module sre_front
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic [31:0]   s_axis_tdata,
   input  logic [3:0]    s_axis_tkeep,
@@ -79,6 +80,7 @@ module sre_front
   sre_stream_in u_stream_in (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tkeep       (s_axis_tkeep),
     .s_axis_tlast       (s_axis_tlast),
@@ -125,6 +127,7 @@ module sre_front
   sre_huff_dec u_huff_dec (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .current_word_valid (current_word_valid),
     .current_word_data  (current_word_data),
     .current_word_bytes (current_word_bytes),
@@ -225,6 +228,7 @@ module sre_front
   sre_fill_writer u_fill_writer (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .write_valid     (write_valid),
     .write_coef      (write_coef),
     .write_first     (write_first),

@@ -7,6 +7,7 @@ module sre_huff_dec
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         current_word_valid,
   input  logic [31:0]  current_word_data,
@@ -77,9 +78,19 @@ module sre_huff_dec
 
   logic [16:0][23:0] limit;
 
-  always_ff @(posedge clk) begin
+  // The limits clock only on a host write
+  logic limit_clk;
+
+  sre_clock_gate u_limit_gate (
+    .clk         (clk),
+    .enable      (limit_write),
+    .test_enable (scan_en),
+    .gated_clk   (limit_clk)
+  );
+
+  always_ff @(posedge limit_clk) begin
     for (int i = 0; i < 17; i++) begin
-      if (limit_write && limit_index == 5'(i)) begin
+      if (limit_index == 5'(i)) begin
         limit[i] <= limit_write_data;
       end
     end
@@ -361,7 +372,18 @@ module sre_huff_dec
   assign next_word_count = {1'b0, next_word_bytes, 3'b000};
   assign next_word_take  = next_claimed && next_word_valid && !next_loaded && !switch_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The next packet's buffer clocks only when it is cleared or takes a word,
+  // so a cycle that does not clear it takes a word
+  logic next_clk;
+
+  sre_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (switch_pending || next_word_take),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_bits   <= '0;
       next_count  <= '0;
@@ -372,7 +394,7 @@ module sre_huff_dec
       next_count  <= '0;
       next_ended  <= 1'b0;
       next_loaded <= 1'b0;
-    end else if (next_word_take) begin
+    end else begin
       next_bits   <= next_bits | ({next_word_data, {(WIDTH-32){1'b0}}} >> {next_count[6:3], 3'b000});
       next_count  <= next_count + next_word_count;
       next_ended  <= next_word_end;

@@ -131,10 +131,24 @@ module sre_huff_enc (
     endcase
   end
 
-  // Store
-  always_ff @(posedge clk) begin
-    if (value_valid) begin
-      store[store_write] <= incoming;
+  // Store, one clock gate for each four entries
+  for (genvar g = 0; g < QUEUE_DEPTH / 4; g++) begin : g_store
+    logic   group_clk;
+    entry_t group_entry [4];
+
+    sre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (value_valid && store_write[3:2] == 2'(g)),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      group_entry[store_write[1:0]] <= incoming;
+    end
+
+    for (genvar e = 0; e < 4; e++) begin : g_entry
+      assign store[4 * g + e] = group_entry[e];
     end
   end
 

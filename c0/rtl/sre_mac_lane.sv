@@ -3,7 +3,8 @@
 // ============================================================================
 
 module sre_mac_lane (
-  input  logic               clk,
+  input  logic               operand_clk,
+  input  logic               partial_clk,
   input  logic signed [12:0] operand,
   input  logic signed [12:0] coefficient,
   output logic signed [25:0] product
@@ -13,7 +14,7 @@ module sre_mac_lane (
   logic signed [12:0] coefficient_q;
 
   // Operand registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     operand_q     <= operand;
     coefficient_q <= coefficient;
   end
@@ -30,7 +31,7 @@ module sre_mac_lane (
   logic signed [18:0] partial_low;
   logic signed [19:0] partial_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge partial_clk) begin
     partial_low  <= operand_q * coefficient_low;
     partial_high <= operand_q * coefficient_high;
   end

@@ -155,6 +155,7 @@ module sre_out_band (
 
   sre_sram_512x32 u_ob0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (read_issue & ~read_half),
     .write      (write & ~write_half),
     .address    ((read_issue & ~read_half) ? read_address[8:0] : half_count[0][8:0]),
@@ -165,6 +166,7 @@ module sre_out_band (
 
   sre_sram_512x32 u_ob1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (read_issue & read_half),
     .write      (write & write_half),
     .address    ((read_issue & read_half) ? read_address[8:0] : half_count[1][8:0]),

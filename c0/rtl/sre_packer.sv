@@ -263,12 +263,28 @@ module sre_packer (
     rotated_enable = enable_doubled[15:0] | enable_doubled[31:16];
   end
 
-  // Byte store
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
-      if (rotated_enable[i]) begin
-        queue[i] <= rotated[8 * i +: 8];
+  // Byte store, one clock gate a word
+  for (genvar w = 0; w < 4; w++) begin : g_word
+    logic       store_clk;
+    logic [7:0] word_bytes [4];
+
+    sre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (|rotated_enable[4 * w +: 4]),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      for (int b = 0; b < 4; b++) begin
+        if (rotated_enable[4 * w + b]) begin
+          word_bytes[b] <= rotated[32 * w + 8 * b +: 8];
+        end
       end
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      assign queue[4 * w + b] = word_bytes[b];
     end
   end
 

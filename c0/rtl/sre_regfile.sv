@@ -5,6 +5,7 @@
 module sre_regfile (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cross_rst_n,
   input  logic        core_in_reset,
 
@@ -105,14 +106,18 @@ module sre_regfile (
     if (aw_taken) begin
       aw_address <= s_axil_awaddr[15:2];
     end
-    if (w_taken) begin
-      w_data        <= s_axil_wdata;
-      w_strobe_full <= &s_axil_wstrb;
-    end
     if (ar_taken) begin
       ar_address <= s_axil_araddr[15:2];
     end
   end
+
+  sre_gated_register #(.WIDTH(33)) u_write_data (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (w_taken),
+    .data    ({s_axil_wdata, &s_axil_wstrb}),
+    .value   ({w_data, w_strobe_full})
+  );
 
   // ==========================================================================
   // Address decode
@@ -284,11 +289,13 @@ module sre_regfile (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      s_axil_rdata <= read_value;
-    end
-  end
+  sre_gated_register #(.WIDTH(32)) u_read_data (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (read_done),
+    .data    (read_value),
+    .value   (s_axil_rdata)
+  );
 
   // ==========================================================================
   // Registers

@@ -27,6 +27,7 @@ module sre_resizer
   input  logic         return_last,
   input  logic         return_from_tb,
   input  logic [127:0] tb_row,
+  input  logic         store_read,
   input  logic [7:0]   store_read_rows,
   input  logic [95:0]  slot_row,
   output logic         unit_pop,
@@ -93,9 +94,15 @@ module sre_resizer
     end
   end
 
-  always_ff @(posedge clk) begin
-    store_row_q <= intermediate_row | slot_row;
-  end
+  // The row is clocked only on a store read, since only the return that
+  // follows a store read takes it
+  sre_gated_register #(.WIDTH(96)) u_store_row (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (store_read),
+    .data    (intermediate_row | slot_row),
+    .value   (store_row_q)
+  );
 
   // ==========================================================================
   // Unit queue
@@ -451,21 +458,42 @@ module sre_resizer
   // accumulator selects.
   logic signed [25:0] product [LANES];
 
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    sre_mac_lane u_lane (
-      .clk         (clk),
-      .operand     (lane_operand[l]),
-      .coefficient (lane_coefficient[l]),
-      .product     (product[l])
-    );
-  end
-
   // Line tags aligned with the lanes
   logic [2:0]      first_q;
   logic [3:0]      last_q;
   logic [2:0]      cycle_q;
   logic            row_halve_q;
   logic            lane_issue_q [LANES];
+
+  // The lanes clock their operands only when they issue, and their partial
+  // products in the cycle after. Lane 0 issues whenever any lane does, and
+  // the selects mask what an idle lane holds.
+  logic operand_clk;
+  logic partial_clk;
+
+  sre_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (issue && lane_active[0]),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  sre_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (lane_issue_q[0]),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    sre_mac_lane u_lane (
+      .operand_clk (operand_clk),
+      .partial_clk (partial_clk),
+      .operand     (lane_operand[l]),
+      .coefficient (lane_coefficient[l]),
+      .product     (product[l])
+    );
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -569,7 +597,37 @@ module sre_resizer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Addends and accumulators clock only at a line start, while a position
+  // takes a product, and in the cycle after, when its addend returns to 0.
+  // In every other cycle they would load the values they hold. The flag
+  // starts set, so that reset clears the addends before the first line.
+  logic addend_live;
+  logic products_due;
+  logic accumulator_clk;
+
+  always_comb begin
+    products_due = 1'b0;
+    for (int x = 0; x < 8; x++) begin
+      products_due = products_due | (|select_a[x]) | (LANES > 4 && |select_b[x]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addend_live <= 1'b1;
+    end else begin
+      addend_live <= products_due;
+    end
+  end
+
+  sre_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (first_q[2] || products_due || addend_live),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
     for (int x = 0; x < 8; x++) begin
       logic [25:0] product_a;
       logic [25:0] product_b;
@@ -587,7 +645,7 @@ module sre_resizer
 
   // The line's first sum has its own adder, so that the wide first-cycle
   // select comes after the adders rather than before them.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulator_clk) begin
     for (int x = 0; x < 8; x++) begin
       logic signed [27:0] start;
       logic signed [27:0] addend;

@@ -187,13 +187,21 @@ module sre_rotator (
     end
   end
 
-  // A pair of blocks is queued in one cycle, the tile's last flag on the second
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_entry[queue_tail] <= {push_slot, push_first, push_last & ~push_pair, push_rotate,
-                                  push_plane, push_qout, push_width, push_height};
-    end
-    if (push && push_pair) begin
+  // A pair of blocks is queued in one cycle, the tile's last flag on the
+  // second. The queue clocks only on a push.
+  logic queue_clk;
+
+  sre_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_entry[queue_tail] <= {push_slot, push_first, push_last & ~push_pair, push_rotate,
+                                push_plane, push_qout, push_width, push_height};
+    if (push_pair) begin
       queue_entry[queue_tail + 2'd1] <= {push_pair_slot, 1'b0, push_last, push_rotate,
                                          push_plane, push_qout, push_width, push_height};
     end

@@ -4,6 +4,7 @@
 
 module sre_sram_512x64 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         read,
   input  logic         write,
   input  logic [8:0]   address,
@@ -34,9 +35,21 @@ module sre_sram_512x64 (
     .A_BIST_BM   ('0)
   );
 
-  // Capture at the macro pins, since the access leaves under 1 ns of the cycle
+  // Capture at the macro pins, since the access leaves under 1 ns of the
+  // cycle. The capture is clocked only in the cycle after a read, and every
+  // reader takes it in the cycle that follows.
+  logic read_q;
+
   always_ff @(posedge clk) begin
-    read_data <= macro_dout;
+    read_q <= read;
   end
+
+  sre_gated_register #(.WIDTH(64)) u_capture (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (read_q),
+    .data    (macro_dout),
+    .value   (read_data)
+  );
 
 endmodule

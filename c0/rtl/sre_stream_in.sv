@@ -5,6 +5,7 @@
 module sre_stream_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [31:0] s_axis_tdata,
   input  logic [3:0]  s_axis_tkeep,
@@ -131,7 +132,17 @@ module sre_stream_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The skid clocks only when a word enters or leaves
+  logic skid_clk;
+
+  sre_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_pop || port_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     for (int i = 0; i < SKID_DEPTH; i++) begin
       if (skid_pop) begin
         if (port_valid && 2'(i) == skid_count - 2'd1) begin
@@ -414,13 +425,20 @@ module sre_stream_in (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_word) begin
-      parse_data  <= load_end && (is_header || receive_state != DATA) ? '0 : packed_data;
-      parse_bytes <= load_end && (is_header || receive_state != DATA) ? '0 : packed_bytes;
-      parse_end   <= load_end;
-      parse_slot  <= load_slot;
-    end
+  logic parse_clk;
+
+  sre_clock_gate u_parse_gate (
+    .clk         (clk),
+    .enable      (load_word),
+    .test_enable (scan_en),
+    .gated_clk   (parse_clk)
+  );
+
+  always_ff @(posedge parse_clk) begin
+    parse_data  <= load_end && (is_header || receive_state != DATA) ? '0 : packed_data;
+    parse_bytes <= load_end && (is_header || receive_state != DATA) ? '0 : packed_bytes;
+    parse_end   <= load_end;
+    parse_slot  <= load_slot;
   end
 
   assign next_word_valid = parse_valid && parse_to_next;
@@ -448,7 +466,17 @@ module sre_stream_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The queue clocks only when a word enters or leaves
+  logic queue_clk;
+
+  sre_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_pop || queue_push),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (queue_pop) begin
         if (queue_push && 2'(i) == queue_count - 2'd1) begin

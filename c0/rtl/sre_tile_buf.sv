@@ -7,6 +7,7 @@ module sre_tile_buf
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Fill port
   output logic         fill_bank_free,
@@ -81,12 +82,21 @@ module sre_tile_buf
     end
   end
 
-  // Snapshots
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Snapshots, clocked only when a fill starts
+  logic snapshot_clk;
+
+  sre_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (fill_start && fill_bank_free),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_snapshot[0] <= '0;
       bank_snapshot[1] <= '0;
-    end else if (fill_start && fill_bank_free) begin
+    end else begin
       bank_snapshot[fill_bank] <= fill_snapshot;
     end
   end
@@ -122,6 +132,7 @@ module sre_tile_buf
 
   sre_sram_512x64 u_tb0a (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (bank_read[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -132,6 +143,7 @@ module sre_tile_buf
 
   sre_sram_512x64 u_tb0b (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (bank_read[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -142,6 +154,7 @@ module sre_tile_buf
 
   sre_sram_512x64 u_tb1a (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (bank_read[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
@@ -152,6 +165,7 @@ module sre_tile_buf
 
   sre_sram_512x64 u_tb1b (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (bank_read[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),

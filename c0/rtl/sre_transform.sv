@@ -60,6 +60,7 @@ module sre_transform
   sre_tile_buf u_tile_buf (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .fill_bank_free (fill_bank_free),
     .fill_start     (fill_start),
     .fill_snapshot  (fill_snapshot),
@@ -226,6 +227,7 @@ module sre_transform
     .return_last      (return_last),
     .return_from_tb   (return_from_tb),
     .tb_row           (drain_row),
+    .store_read       (|store_read_rows),
     .store_read_rows  (store_read_rows[7:0]),
     .slot_row         (slot_row),
     .unit_pop         (unit_pop),
