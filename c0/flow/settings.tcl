@@ -94,3 +94,58 @@ proc loop_cells {block pins} {
 set shifter_rows   4
 set shifter_gap    5
 set shifter_pitch  20.0
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Setup repair can string dozens of single-load rebuffer cells in one spot on
+# a side path and then fail on it (60 of them on the resizer's write register
+# in the first detailed placement of C0). Chains of at least this many are
+# taken out again before the next repair.
+set chain_length 6
+
+proc remove_buffer_chains {} {
+  global chain_length
+  set block [ord::get_db_block]
+  set next {}
+  set inner {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] != 2 || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      set load [$iterm getInst]
+      if {$load ne $inst && [string match rebuffer* [$load getName]] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        dict set next [$inst getName] [$load getName]
+        dict set inner [$load getName] 1
+      }
+    }
+  }
+  set names {}
+  set chains 0
+  dict for {first successor} $next {
+    if {[dict exists $inner $first]} {
+      continue
+    }
+    set chain [list $first]
+    set name $first
+    while {[dict exists $next $name]} {
+      set name [dict get $next $name]
+      lappend chain $name
+    }
+    if {[llength $chain] >= $chain_length} {
+      lappend names {*}$chain
+      incr chains
+    }
+  }
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  puts "rebuffer chains: $chains removed, [llength $names] buffers"
+  return [llength $names]
+}
