@@ -108,3 +108,14 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [power]
 mode = "func"
+
+# ------------------------------------------------------------------------------
+# Goals of C0
+# ------------------------------------------------------------------------------
+
+# The clock gates of lines P1 and P2 of the B1 breakdown remove 2,541 of
+# 5,235 clocked flip-flop pins a cycle in the workload run, 14.2 mW of B1's
+# 85.3 mW at 5.6 uW a pin (runs/power_breakdown.rst)
+[[goal]]
+figure = "power_mw"
+max    = 71.1
