@@ -186,3 +186,49 @@ F6    The channel density of 11.2 was taken   minor     The text gives the scrip
       while the script takes the full width             halos.
       by the channel height less two halos.
 ====  ======================================  ========  ============================================  ========================
+
+5 Revision C0
+=============
+
+The plan of revision C0 (specification, section 16) was read in the same way
+against the requirements, the released repository and the locked limits.
+Its findings are given in the following table. Runs named c0 are those of
+the C0 flow (runs/c0.rst) and b1p that of the B1 power breakdown
+(runs/power_breakdown.rst).
+
+====  ======================================  ========  ============================================  ========================
+Id    Failing case                            Severity  Fix or reason for none                        Covered by
+====  ======================================  ========  ============================================  ========================
+C1    Ties shared only after the floorplan    serious   Synthesis shares the ties, at most eight      floorplan check at
+      leave B0's 10,270 tie cells to size              pins each, grouped by register, and they are  global placement and
+      the core, or give a core that both               regrouped by tile after global placement      at scan; sign-off
+      utilization checks misread.                      under the same rule (16.2).                   synth_cells of sre_c0
+
+C2    A 4.08 mm2 outline goal left no room    serious   The goal is 4.10 mm2. The floorplan check     C0 floorplan check
+      for C0's own logic, and the bank                  states both row widths and the 416-row        (416 rows, both row
+      channel needs a core of 416 rows.                 height at the C0 outline (16.5).              widths)
+
+C3    Power downsizing spends the DT1 loop    serious   C0 makes no downsizing change, since the      runs/power_breakdown.rst
+      margin that the remapping recovers.               breakdown ranks it last (line P5).            line P5; the DT1 loop
+                                                                                                      check
+
+C4    The DT1 target can be met by clock      serious   Each stage holds at least 0.10 ns and the     scripts/check_dt1_loop.tcl
+      skew alone, moving slack between the              two at least 0.35 ns, with no ECO buffer      on the sign-off
+      read and the address stage.                       on the loop, DT1's clock or its capture       extraction
+                                                        registers (16.4).
+
+C5    A power goal set before the breakdown,  serious   The breakdown of B1's released database       run b1p, and sign-off
+      on gating that B0 already has.                    comes first, for the workload and the         power_mw of sre_c0
+                                                        resize run, and the goal follows from its
+                                                        ranked lines.
+
+C6    B0's stamps hash the shared settings,   minor     C0's RTL, settings and patches live in        stamp comparison and
+      the RTL wildcard and the patch series.            ``c0/``, and its stages run patched copies    final DEF sums in
+                                                        of the shared stage scripts.                  runs/power_breakdown.rst
+
+C7    Spare groups already hold a tie-high    minor     They keep their own ties, unshared.           ties stage report
+      and a tie-low cell.
+
+C8    A second full-size level adds to CI.    minor     CI runs C0's function checks and its flow     CI time of the first
+                                                        through global placement after B0's.          landing with C0
+====  ======================================  ========  ============================================  ========================

@@ -346,3 +346,30 @@ Sign-off times each corner in a session of its own, where the procedure
 picks the register nearest that corner's mean. Its port slack can therefore
 differ from that of the hand-off SDC by a few picoseconds (up to 3 ps in
 run f10).
+
+12 Revision C0
+==============
+
+Revision C0 is a base-layer stepping with the function of B1. Its ports,
+register map, clocks, modes and port budgets are those of B1, and its
+outputs equal B1's cycle for cycle, so a chip-level reference of B1 serves.
+Its outline is smaller, so its pins, straps and feed points move. Its
+hand-off views are built by ``make views-c0`` into ``build/views/c0`` and
+checked by ``make views-check-c0``, as section 11 describes.
+
+The C0 die is 2532.96 x 1595.16 um. Its supply straps are given in the
+following table, in the block's coordinates.
+
+====  =========  ==========  =========  ================  =============  =======
+Rail  Layer      Direction   Width      First center (x)  Pitch          Count
+====  =========  ==========  =========  ================  =============  =======
+VDD   TopMetal1  vertical    2.2 um     61.0 um           75.6 um        33
+VSS   TopMetal1  vertical    2.2 um     23.2 um           75.6 um        34
+====  =========  ==========  =========  ================  =============  =======
+
+Every strap spans the core height, from y = 11.12 um to 1584.04 um, and some
+VSS straps reach 0.41 um further. The feed-point rules of section 4 apply
+unchanged. The chip's straps at the same pitch cross the C0 outline at 528 VDD and
+510 VSS feed points, which ``signoff/sre_c0_feeds.toml`` lists and the C0
+IR-drop check uses. ``scripts/feed_points.py`` writes that file from the C0 grid
+(``make c0-feeds``).

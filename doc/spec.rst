@@ -781,3 +781,113 @@ decoder                      decoder's second cycle. The AC and DC compares of
                              compares for every window and limit value was
                              run once at this change.
 ===========================  ==================================================
+
+16 Revision C0
+==============
+
+Revision C0 is a base-layer stepping of the engine with the function of
+B1. It shares ties, gates the clocks of registers that load seldom, closes
+the decoder loop through DT1 at its cause and shrinks the outline. Ports,
+pins, registers, clocks, modes and every value at an output are those of
+B1, cycle for cycle. B0 and B1 stay as released. C0's RTL, settings and
+flow patches are kept apart from theirs (``c0/rtl``, ``c0/flow``), so that
+their stage inputs are unchanged.
+
+16.1 Function
+-------------
+
+The rounding bit of section 4.3 is the constant 1, written as logic, so the
+requantizer rounds to nearest with ties away from zero as in section 13.1.
+``ERROR.SATURATE`` and ``IRQ_MASK.SATURATE`` behave as section 13.2 states.
+C0 is tested by B1's testbench, built by the same patches, with all of its
+runs.
+
+16.2 Ties
+---------
+
+The library's only flip-flop has an asynchronous reset, so each of the
+9,110 flip-flops without a reset ties its reset pin high. In C0 one tie
+cell drives at most eight pins, the Liberty fanout limit. Synthesis groups
+the pins by register, the bits of one register together in bit order, and
+shares the tie-low cells and the constant macro inputs in the same way.
+After global placement the loads are regrouped by 100 x 100 um tile under
+the same rule, and each tie is placed at the centre of its loads. The spare
+groups keep their own tie cells. The synthesized netlist then holds 1,219
+tie-high and 156 tie-low cells, against 9,188 and 1,082 in B0.
+
+16.3 Clock gating
+-----------------
+
+C0 adds the clock gates of the following table. Each enable is the load
+condition of its registers, or a condition under which no reader takes
+them, so no output changes. Gates use the wrapper of section 12 with the
+test enable on ``scan_en``, so every flip-flop still shifts.
+
+==================================  =====  ====================================
+Registers                           Flops  Enable
+==================================  =====  ====================================
+decoder limit registers             408    limit register write
+decoder next-packet bit buffer      85     packet switch or word taken
+encoder coefficient store           304    store write, one gate a quarter
+fill writer item queue              224    queue write, one gate a half
+resizer accumulators and addends    433    product in this or the last cycle
+resizer store row                   96     store read
+resizer lane operands               104    a lane issues
+resizer lane partial products       156    a lane issued in the last cycle
+packer byte queue                   128    byte enable of the word
+stream input skid, queue, parser    283    pop or push of each
+rotator emission queue              104    push
+SRAM captures (TB, EC, OB)          391    read in the last cycle
+control answer and snapshot         44     read answer, header acceptance
+tile buffer bank snapshots          24     fill start
+register file read and write data   65     read answered, write data taken
+==================================  =====  ====================================
+
+A capture register held by its gate keeps the last word read, where B1
+took the macro's output in every cycle. Every reader takes the capture only
+in the cycle after a read, so the words seen at the ports are those of B1.
+The lane registers hold their last operands at scale 1, where no lane
+issues.
+
+16.4 Decoder loop
+-----------------
+
+The loop through DT1 has two stages: DT1's read into its capture registers,
+and the decode from them through the window shifter back to DT1's address.
+In C0 the cone into DT1's address, enable and write pins is mapped without
+the kit's single-size gates (``a221oi``, ``a22oi``, ``mux4``, ``nand3``,
+``nand3b``, ``nand4``, ``o21ai``, ``xnor2``, ``xor2``), so that repair can
+size every gate on it. The decoder's bit buffer, which both table addresses
+are cut from, is held in four rows just above DT1's address pins while the
+rest of the block is placed. The ECO stage adds no buffer on the loop, on
+DT1's clock or on its capture registers. At the slow corner each stage must
+hold at least 0.10 ns of setup slack and the two together at least
+0.35 ns, on the sign-off extraction.
+
+16.5 Outline
+------------
+
+The core follows the rule of section 11.1 from the C0 netlist: 53%
+starting utilization at 1.6:1, with the macro rows and channels of section
+11.2. The following table gives the figures of the C0 floorplan, from the
+floorplan report and the floorplan check of run c03.
+
+==============================  ====================================
+Item                            C0 (run c03)
+==============================  ====================================
+cell area, scan-replaced        1,057,619 um2
+spare groups                    310, 42,185 um2
+core                            2513.76 x 1572.48 um (416 rows)
+die                             2532.96 x 1595.16 um, 4,040,476 um2
+starting utilization            52.95%
+inner row, width needed         1,759.68 um
+south row, width needed         2,372.16 um
+==============================  ====================================
+
+With the 600 um bank channel, TB1b clears OB1's halo only while the core is
+at least 416 rows (1572.48 um) high, and the C0 core is exactly that high.
+A C0 netlist some 4,700 um2 smaller would lose a row. The macros stage
+would then stop on the overlapping halos, and the bank channel would have
+to narrow by that row. The chip's TopMetal2
+straps cross the C0 outline at its own feed points, which the integration
+notes give.

@@ -13,12 +13,15 @@ Every C0 change names its line in the ranking below.
 1 Database and Runs
 ===================
 
-The released databases were rebuilt from an empty build folder at commit
-0d502db, whose B0 and B1 stage inputs (RTL, stage scripts, settings,
+The released databases were rebuilt from an empty build folder, starting at
+commit 850f085, whose B0 and B1 stage inputs (RTL, stage scripts, settings,
 constraints, patches and the sourced scripts) are byte for byte those of
 release 1.0.1 (commit 690384b), so every stage stamp is that of the release.
-``make final`` and ``make b1`` ran on eight threads. The final files have the
-following SHA-256 sums.
+``make final`` and ``make b1`` ran on eight threads. In a clean clone of
+commit 690384b with a copy of that build folder, ``make final`` and ``make
+b1`` then rebuilt nothing (0.97 s and 15 s, the latter writing only the B1
+sources and cases), since every stage stamp that release computes was equal.
+The final files have the following SHA-256 sums.
 
 ==========================  ==================================================================
 File                        SHA-256

@@ -1,0 +1,141 @@
+.. ============================================================================
+.. c0.rst        Revision C0 flow runs c01 to c03
+.. ============================================================================
+
+==============================
+Run Record: Revision C0 (c0x)
+==============================
+
+Revision C0 is built by ``make c0-final`` into ``build/c0/flow`` from the
+RTL in ``c0/rtl`` and the shared stage scripts with the patches in
+``c0/flow`` (specification, section 16). Every run below used eight
+threads. Timing is at the slow corner with the flow's own estimates, as in
+runs/index.rst.
+
+c01: first run, stopped in the clock tree stage
+===============================================
+
+Run c01 synthesized the gated RTL of commit 92a5f29 into 52,834 cells with
+1,219 tie-high and 156 tie-low cells, against 61,543 cells with 9,189 and
+1,079 in B1. The core came out at 2514.24 x 1572.48 um, exactly the 416
+rows that the bank channel needs, and the ties stage regrouped the ties by
+tile (1,278 tie-high and 176 tie-low cells, none farther than 117 um from a
+load).
+
+Detailed placement read -1.479 ns on the resizer's write register, behind a
+chain of 60 single-load ``rebuffer`` cells that setup repair had strung in
+one spot. The clock tree stage then failed. Its sinks arrived at 4.6 ns in
+the mean, 1.7 ns later than in B0, the early-leaf step added 6,672 buffers,
+and detailed placement could not legalize them (DPL-0036). The run was
+stopped.
+
+A trial of the tree stage on a placement from the ungated RTL gave the same
+late tree, so the gating was not the cause. The tree builder's log showed
+the cause. Its sink region for ``clk_north`` reached x = 2543.8 um and
+y = 1602.4 um, 20 um beyond the core's east and north edges, which is the
+outline of the macro halos. The spare stage blocks every 100 um tile whose
+rows are slivers, 25 tiles at the C0 outline against 3 in B0, and these
+blockages joined the halos of the north, inner and output macros into two
+regions. The tree builder counted 2 blockages where it counts 5 in B0, and
+spread its grid over their outline. Three trials of the tree stage, each
+stopped after the tree, gave the following median and 99th-percentile
+sink arrivals. The C0 placement is that of the ungated RTL, whose full tree
+stage had put the mean arrivals of both bands at 4.27 and 4.24 ns.
+
+===========================================  ===========  =========
+Trial                                        Median (ns)  99% (ns)
+===========================================  ===========  =========
+B0 placement, as released                    3.060        3.252
+C0 placement, macro halos lifted             4.087        5.080
+C0 placement, sliver-tile blockages lifted   2.884        3.027
+===========================================  ===========  =========
+
+c02: rebuffer chains
+====================
+
+Patch ``05_rebuffer_chains.patch`` takes chains of six or more single-load
+``rebuffer`` cells out after each setup repair of detailed placement and
+repairs again. Run c02 removed 51, 37 and 22 such buffers in its three
+rounds. Its tree stage, still with the blockages, failed as in c01, and the
+run was stopped there.
+
+c03: sliver blockages lifted for the tree
+=========================================
+
+Patch ``06_tree_blockages.patch`` lifts the spare stage's sliver-tile
+blockages while ``clock_tree_synthesis`` runs and restores them before the
+tree is legalized. Run c03 repeated the stages from the spare groups on.
+The tree stage gave the following insertion delays on placement parasitics.
+
+==========  ======  =====  ======  ========  =====  ======  ========
+Revision    Clock   Sinks  Min     Mean      Max    Skew    Macros
+==========  ======  =====  ======  ========  =====  ======  ========
+B0 (f11)    clk     10343  2.799   2.928     3.147  0.348   2.879 to 3.061
+C0 (c03)    clk     10336  2.677   2.839     3.127  0.449   2.780 to 2.953
+B0 (f11)    axil    174    2.891   2.976     3.066  0.175
+C0 (c03)    axil    174    2.841   2.921     3.286  0.445
+==========  ======  =====  ======  ========  =====  ======  ========
+
+The tree builder now counts 5 blockages, as in B0. Its first ECO round
+stopped on ODB-0372: setup repair swapped the pins of a gate on one of the
+DT1 loop's held nets. The ECO patch now holds those nets only around design
+and hold repair (commit 06107b9), and the ECO stage ran again on the same
+extraction. The stages gave the following figures.
+
+=================================  ==========  ==========  ==========
+Stage                              Setup (ns)  TNS (ns)    Hold (ns)
+=================================  ==========  ==========  ==========
+detailed placement                 -1.342      -1.34       n/a
+post-tree repair                   -0.636      -0.77       +0.083
+global route, after repair         -0.947      -1.00       +0.079
+extraction of the routed block     -0.820      -4.42       +0.034
+ECO, first round                   -0.136      -0.18       -0.001
+ECO, second round                  +0.029      0           +0.053
+=================================  ==========  ==========  ==========
+
+The worst path of detailed placement and global route is the resizer's
+clip flag (``write_clipped``), whose long nets lost their rebuffer chains
+and were buffered again by the ECO stage's long-net rule. After the first
+ECO round only DT1's address pins fail. The loop check on the flow's own
+extraction before the ECO stage gave the following.
+
+::
+
+   FAIL  address stage -0.082 ns, at least 0.10
+   pass  read stage 0.691 ns, at least 0.10
+   pass  both stages 0.609 ns, at least 0.35
+   pass  2930 loop cells and 31 clock cells stand before the ECO stage
+
+The two stages together hold 0.609 ns, against 0.245 ns in release 1.0.1,
+but the read stage keeps most of it. DT1's clock pin arrives at the mean of
+all sinks, as the tree stage aims it. After the second ECO round, which
+sized the cells of the loop, the same check on the flow's extraction gave
+the following.
+
+::
+
+   FAIL  address stage 0.029 ns, at least 0.10
+   pass  read stage 0.843 ns, at least 0.10
+   pass  both stages 0.872 ns, at least 0.35
+   FAIL  2930 loop cells and 32 clock cells stand before the ECO stage,
+         added: eco_clock_040563 (sg13g2_buf_2)
+
+The loop now holds 0.872 ns in all, 3.6 times release 1.0.1's, and no ECO
+buffer stands on it or on DT1's clock. One early-leaf buffer of the ECO
+stage stands on the capture registers' clock path. The ECO stage holds a
+leaf back only where a net of the loop's registers hangs on it directly,
+and this buffer sits two levels above such a net, ahead of
+``clkbuf_5_6_0_clk_south_regs``. Both misses are listed in
+``signoff/pending``.
+
+The final databases of c03 are those that commit 06107b9 builds. In a
+clean clone of that commit with a copy of the build folder, ``make
+c0-final`` rebuilt nothing, since every stage stamp was equal. The final
+files have the following SHA-256 sums.
+
+==========================  ==================================================================
+File                        SHA-256
+==========================  ==================================================================
+C0 ``final/sre.def``        7e135df5f9bfdc262d1483705bd1d429fe16e7436bc644e184e22336cd2ae5da
+C0 ``final/sre.gds``        b596a8a041400597799b48432d0fabdb66e3b9217835c158604179434d9c2499
+==========================  ==================================================================
