@@ -15,7 +15,8 @@ runs/index.rst.
 c01: first run, stopped in the clock tree stage
 ===============================================
 
-Run c01 synthesized the gated RTL of commit 92a5f29 into 52,834 cells with
+Run c01 synthesized the gated RTL from the working tree, ahead of its
+commit 92a5f29, into 52,834 cells with
 1,219 tie-high and 156 tie-low cells, against 61,543 cells with 9,189 and
 1,079 in B1. The core came out at 2514.24 x 1572.48 um, exactly the 416
 rows that the bank channel needs, and the ties stage regrouped the ties by
@@ -139,3 +140,27 @@ File                        SHA-256
 C0 ``final/sre.def``        7e135df5f9bfdc262d1483705bd1d429fe16e7436bc644e184e22336cd2ae5da
 C0 ``final/sre.gds``        b596a8a041400597799b48432d0fabdb66e3b9217835c158604179434d9c2499
 ==========================  ==================================================================
+
+Trial c03s: DT1's clock pin after the mean
+==========================================
+
+The tree stage aims both table clock pins at the mean arrival of all sinks.
+Trial c03s, in a folder of its own, repeated c03 from the tree stage with
+DT1's pin aimed 0.3 ns after the mean, which moves that much slack from the
+read stage to the address stage. The tree stage put the pin at 3.192 ns
+against a mean of 2.836 ns with two buffers. The trial stopped after its
+extraction, before the ECO stage. The loop check on that extraction gave
+the following.
+
+::
+
+   pass  address stage 0.151 ns, at least 0.10
+   pass  read stage 0.399 ns, at least 0.10
+   pass  both stages 0.550 ns, at least 0.35
+   pass  2929 loop cells and 33 clock cells stand before the ECO stage
+
+Hold at DT1's address held +0.085 ns at the fast corner on the same
+extraction. The change was made in a copy of the tree stage only, and is not
+in ``c0/flow``, since no sign-off run has judged it. It is the next step for
+the address stage, together with a leaf rule in the ECO stage that holds
+every tree buffer above the loop's registers (see the pending list).

@@ -136,3 +136,30 @@ session of its own, with the settings that the antenna stage of e210870
 holds.
 
 The synthesis counts that set ``LANES`` are in first_synthesis.rst.
+
+Revision C0
+===========
+
+The runs of revision C0 and of the B1 power breakdown are given in the
+following table. Runs c01 and c02 of C0 are not the clock-tree trials of the
+same names above. The area is the cell area that sign-off reports.
+
+=====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================
+Run    Commit   Stage reached               WNS (ns)  TNS (ns)    Hold (ns)  Overflow  DRC     Area (um2)     Record
+=====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================
+b1p    850f085  B1 rebuilt from an empty    n/a       n/a         n/a        n/a       n/a     not recorded   power_breakdown.rst
+                build folder, power of the
+                workload and resize runs
+c01    none     tree stage (detailed        -1.479    -2.87       -0.338     n/a       n/a     not recorded   c0.rst
+                placement figures), stopped
+c02    64411aa  tree stage with rebuffer    -1.342    -1.34       -0.267     n/a       n/a     not recorded   c0.rst
+                chains out (detailed
+                placement figures), stopped
+c03    06107b9  GDS, sliver blockages       C03_WNS   C03_TNS     C03_HOLD   0         C03_DRC C03_AREA       c0.rst
+                lifted for the tree, two
+                ECO rounds, sign-off run
+                (extracted)
+c03s   06107b9  c03 with DT1's clock 0.3    -0.930    not read    +0.040     0         n/a     not recorded   c0.rst
+                ns late, extraction before
+                the ECO stage (flow's own)
+=====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================
