@@ -164,3 +164,70 @@ extraction. The change was made in a copy of the tree stage only, and is not
 in ``c0/flow``, since no sign-off run has judged it. It is the next step for
 the address stage, together with a leaf rule in the ECO stage that holds
 every tree buffer above the loop's registers (see the pending list).
+
+Sign-off of c03
+===============
+
+``signoff run signoff/sre_c0.toml -j 8 --record`` ran on the final
+databases of c03 at commit 06107b9. The following lines are from its
+output.
+
+::
+
+   FAIL  slack        39 of 42 items passed, 295 s
+         fail removal/shift/slow_1p08V_125C: -0.18978 ns (at least 0),
+              rst_n to u_axil_core_reset.stage2$_DFF_PN0_/RESET_B; 2 of 1086 endpoints miss
+   PASS  lvs          14 of 14 items passed, 1416 s
+   PASS  power        4 of 4 items passed, 1482 s
+   PASS  routing      6 of 6 items passed, 1713 s
+   PASS  ir           2 of 2 items passed, 3106 s
+
+Setup at the slow corner holds +0.029 ns in the functional mode, at DT1's
+address, and hold +0.053 ns at the fast corner. The removal miss lies in
+the shift mode only, where ``rst_n`` has an input delay from the mean
+arrival of ``clk`` (2.27 ns) and the ``axil_clk`` copy of its synchronizer
+is clocked at 2.92 ns. In the functional mode the reset ports are bounded
+by a maximum delay instead. Power is 65.00 mW in the workload run. The
+study configuration (``signoff/sre_c0_study.toml -D run=test=resize --only
+power``) gave 56.33 mW in the resize run. The static drop is 1.97 mV (0.16%)
+on VDD and 1.62 mV on VSS at the 528 and 510 feed points of the C0 outline.
+
+The breakdown of the workload power by unit gives the following table
+(``scripts/power_breakdown.py``), against B1's in runs/power_breakdown.rst.
+
+=================================  =====  ==========  =============  =====  =====
+Units (mW)                         Clock  Sequential  Combinational  Macro  Total
+=================================  =====  ==========  =============  =====  =====
+stream input, decoder, tables      3.51   2.83        2.00           0.66   9.00
+dequantizer, fill writer           1.51   1.74        0.88           0.00   4.13
+tile buffer, read sequencer        1.92   1.54        1.17           5.15   9.79
+resizer                            6.72   2.43        1.16           0.00   10.32
+rotator                            4.70   1.67        0.64           0.00   7.01
+requantizer, QT                    1.56   1.78        0.38           1.63   5.34
+encoder, EC, packer, output band   4.61   3.75        0.70           1.05   10.11
+registers, control, resets, ports  7.68   1.46        0.16           0.00   9.30
+Total                              32.21  17.19       7.10           8.48   65.00
+=================================  =====  ==========  =============  =====  =====
+
+Sequential power fell by 12.0 mW, close to the 14.2 mW that lines P1 and P2
+predicted, and the clock by 7.5 mW, which the estimate left out. Only the
+clock of the register file's group rose, from 5.85 to 7.68 mW; the cause
+of that was not looked into.
+
+The project's own checks on c03 gave the following.
+
+=========================  ===================================================
+Check                      Result
+=========================  ===================================================
+scan shift                 chain 0 174 flops, chains 1 to 7 1,475 or 1,476,
+                           no mismatch
+reset X                    no control output unknown after reset (C0 RTL)
+spare groups               283 of 283 tiles with logic hold a complete group
+TopMetal2                  nothing drawn
+clocks (sign-off SPEF)     2.777 / 0.559 ns slow, 1.198 / 0.233 ns fast
+floorplan (scan stage)     416 rows, both row widths met, 52.92%
+views                      func and shift SDC at both corners equal to the
+                           block's own constraints
+DT1 loop                   FAIL, address stage +0.029 ns, one ECO clock
+                           buffer above the capture registers
+=========================  ===================================================
