@@ -181,6 +181,19 @@ output.
    PASS  power        4 of 4 items passed, 1482 s
    PASS  routing      6 of 6 items passed, 1713 s
    PASS  ir           2 of 2 items passed, 3106 s
+   PASS  gatesim      18 of 18 items passed, 3291 s
+   PASS  mutants      2 of 2 items passed, 3548 s
+   PASS  drc          3 of 3 items passed, 4159 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF FAIL sre_c0 (not signed off): 28 passed; failed: slack;
+         not applicable: frozen, rebuilt, levels, faults, record
+
+The run read ``signoff/pending`` before its rows were written, so the
+slack check failed rather than stood open. ``signoff run
+signoff/sre_c0.toml --only slack`` with the pending list then gave
+``SIGNOFF PARTIAL sre_c0 (not signed off): 0 passed; open: slack``. The
+run wrote its 19 figures to runs/signoff.csv (``--record``). The only
+mutant survivor is the one of release 1.0.1 (runs/mutants.rst).
 
 Setup at the slow corner holds +0.029 ns in the functional mode, at DT1's
 address, and hold +0.053 ns at the fast corner. The removal miss lies in

@@ -155,7 +155,7 @@ c01    none     tree stage (detailed        -1.479    -2.87       -0.338     n/a
 c02    64411aa  tree stage with rebuffer    -1.342    -1.34       -0.267     n/a       n/a     not recorded   c0.rst
                 chains out (detailed
                 placement figures), stopped
-c03    06107b9  GDS, sliver blockages       C03_WNS   C03_TNS     C03_HOLD   0         C03_DRC C03_AREA       c0.rst
+c03    06107b9  GDS, sliver blockages       +0.029    0           +0.053     0         0       1,451,994      c0.rst
                 lifted for the tree, two
                 ECO rounds, sign-off run
                 (extracted)
