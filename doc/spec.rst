@@ -859,10 +859,13 @@ the kit's single-size gates (``a221oi``, ``a22oi``, ``mux4``, ``nand3``,
 ``nand3b``, ``nand4``, ``o21ai``, ``xnor2``, ``xor2``), so that repair can
 size every gate on it. The decoder's bit buffer, which both table addresses
 are cut from, is held in four rows just above DT1's address pins while the
-rest of the block is placed. The ECO stage adds no buffer on the loop, on
-DT1's clock or on its capture registers. At the slow corner each stage must
-hold at least 0.10 ns of setup slack and the two together at least
-0.35 ns, on the sign-off extraction.
+rest of the block is placed. The clock tree stage aims DT1's clock pin
+0.3 ns after the mean arrival of all sinks, which moves slack from the read
+stage to the address stage once the two together hold enough. The ECO stage
+adds no buffer on the loop, on DT1's clock, on its capture registers or
+anywhere in the tree above them. At the slow corner each stage must hold at
+least 0.10 ns of setup slack and the two together at least 0.35 ns, on the
+sign-off extraction.
 
 16.5 Outline
 ------------
