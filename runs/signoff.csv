@@ -41,18 +41,18 @@ sre_c0,bench_cycles_per_block,64
 sre_c0,bench_lanes,4
 sre_c0,bench_resize_cycles_per_block,64
 sre_c0,bench_resize_worst_cycles_per_block,64
-sre_c0,cell_area_um2,1.45199e+06
+sre_c0,cell_area_um2,1.45157e+06
 sre_c0,core_area_um2,3.95284e+06
 sre_c0,die_area_um2,4.04048e+06
 sre_c0,excepted_endpoints,24
 sre_c0,exceptions,4
-sre_c0,hold_slack_ns,-0.189776
+sre_c0,hold_slack_ns,0.062282
 sre_c0,max_delays_ns,4
 sre_c0,period_ns,8.333
-sre_c0,power_mw,65.0041
+sre_c0,power_mw,64.9351
 sre_c0,resize_rate_excess_cycles,0
 sre_c0,resize_worst_excess_cycles,0
-sre_c0,setup_slack_ns,0.028965
+sre_c0,setup_slack_ns,0.142889
 sre_c0,synth_cells,52738
 sre_c0,timed_endpoints,47646
-sre_c0,wire_length_um,5.48004e+06
+sre_c0,wire_length_um,5.47916e+06
