@@ -214,8 +214,11 @@ C3    Power downsizing spends the DT1 loop    serious   C0 makes no downsizing c
 
 C4    The DT1 target can be met by clock      serious   Each stage holds at least 0.10 ns and the     scripts/check_dt1_loop.tcl
       skew alone, moving slack between the              two at least 0.35 ns, with no ECO buffer      on the sign-off
-      read and the address stage.                       on the loop, DT1's clock or its capture       extraction
-                                                        registers (16.4).
+      read and the address stage.                       on the loop, DT1's clock or its capture       extraction of run c04
+                                                        registers (16.4). The remapping and
+                                                        placement raised the sum first (0.872 ns
+                                                        in c03), and only then did DT1's clock
+                                                        move 0.3 ns later.
 
 C5    A power goal set before the breakdown,  serious   The breakdown of B1's released database       run b1p, and sign-off
       on gating that B0 already has.                    comes first, for the workload and the         power_mw of sre_c0
@@ -229,6 +232,7 @@ C6    B0's stamps hash the shared settings,   minor     C0's RTL, settings and p
 C7    Spare groups already hold a tie-high    minor     They keep their own ties, unshared.           ties stage report
       and a tie-low cell.
 
-C8    A second full-size level adds to CI.    minor     CI runs C0's function checks and its flow     CI time of the first
-                                                        through global placement after B0's.          landing with C0
+C8    A second full-size level adds to CI.    minor     CI runs C0's function checks and its flow     CI time of the
+                                                        through global placement beside B0's, each    landings with C0
+                                                        group in its own log.                         (README section 2)
 ====  ======================================  ========  ============================================  ========================

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. c0.rst        Revision C0 flow runs c01 to c03
+.. c0.rst        Revision C0 flow runs c01 to c04
 .. ============================================================================
 
 ==============================
@@ -160,10 +160,9 @@ the following.
    pass  2929 loop cells and 33 clock cells stand before the ECO stage
 
 Hold at DT1's address held +0.085 ns at the fast corner on the same
-extraction. The change was made in a copy of the tree stage only, and is not
-in ``c0/flow``, since no sign-off run has judged it. It is the next step for
-the address stage, together with a leaf rule in the ECO stage that holds
-every tree buffer above the loop's registers (see the pending list).
+extraction. The change was made in a copy of the tree stage only. Run c04
+below took it into ``c0/flow``, together with a leaf rule in the ECO stage
+that holds every tree buffer above the loop's registers.
 
 Sign-off of c03
 ===============
@@ -244,3 +243,108 @@ views                      func and shift SDC at both corners equal to the
 DT1 loop                   FAIL, address stage +0.029 ns, one ECO clock
                            buffer above the capture registers
 =========================  ===================================================
+
+c04: DT1's clock aim, the tree rule and shift-mode removal
+==========================================================
+
+Run c04 repeated c03 from the tree stage at commit 396170b with three
+changes, one for each open item of c03.
+
+* Patch 07 of the tree stage aims DT1's clock pin 0.3 ns after the mean
+  arrival of all sinks, as trial c03s did. The tree stage put two buffers
+  ahead of the pin, which arrived at 3.192 ns against a target of 3.136 ns.
+* Patch 03 of the ECO stage now traces the clock tree from every clock net
+  of the loop's registers back to the port, and gives no early-leaf buffer
+  to any of those 96 cells. In c03 the rule looked only at the leaf that
+  drives a loop register's clock net.
+* Patch 08 of the ECO stage repairs reset removal in the shift mode. The
+  flow SDC has no hold check on the reset ports, so after the usual hold
+  repair the stage sets the shift mode, removes that false path, sets the
+  shift SDC's zero input delays at the mean clock arrival, repairs hold
+  again and restores the false path. In each round one hold buffer went on
+  ``rst_n`` ahead of ``u_axil_core_reset``. The reports before and after
+  are ``eco/round1/removal_before.rpt`` and ``eco/round1/removal.rpt``.
+
+Before the removal step was written, the shift mode was set up this way on
+c03's final database with the sign-off extraction. That gave the sign-off
+figure of -0.190 ns for ``rst_n`` to ``u_axil_core_reset.stage2``, and after
+the false path was set again it gave no path. Global route read -0.568 ns
+against -0.947 ns in c03. The ECO stage ended at +0.143 ns setup and
++0.062 ns hold on the flow's extraction, with 108 early-leaf buffers in the
+first round and 2 in the second. The loop check gave the following on the
+flow's extraction before the ECO stage and, after it, on the sign-off
+extraction.
+
+=====================  ==================  ==================  ==================
+Figure                 c03, sign-off       c04, before ECO     c04, sign-off
+=====================  ==================  ==================  ==================
+address stage          +0.029 ns           +0.235 ns           +0.160 ns
+read stage             +0.843 ns           +0.393 ns           +0.392 ns
+both stages            0.872 ns            0.628 ns            0.552 ns
+ECO cells on the loop  1 (clock path)      n/a                 0
+setup, slow            +0.029 ns           n/a                 +0.143 ns
+hold, fast             +0.053 ns           n/a                 +0.062 ns
+shift-mode removal     -0.190 ns           n/a                 passes
+clock skew, slow       0.559 ns            n/a                 0.539 ns
+=====================  ==================  ==================  ==================
+
+The two stages hold less in all than in c03. DT1's pin (2.844 ns) is now
+the latest sink of ``clk``, 0.09 ns after the next register, so the ECO
+stage raised the early leaves toward it, and the read stage lost more than
+the address stage gained. Both stages and
+their sum still clear the targets of specification section 16.4.
+
+Sign-off of c04
+===============
+
+``make c0-signoff`` with ``RECORD=1`` and eight threads ran at commit
+20e7988, which changes only the pending list and the specification. It
+found every C0 stage stamp equal, so it rebuilt nothing, and
+then ran the sign-off command with ``--record`` and the own checks. The
+following lines are from its output.
+
+::
+
+   PASS  slack        42 of 42 items passed, 260 s
+   PASS  lvs          14 of 14 items passed, 1608 s
+   PASS  power        4 of 4 items passed, 1676 s
+   PASS  drc          3 of 3 items passed, 3606 s
+   PASS  ir           2 of 2 items passed, 3680 s
+   PASS  gatesim      18 of 18 items passed, 3749 s
+   PASS  mutants      2 of 2 items passed, 3850 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sre_c0: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   11 passed, 0 failed
+
+Power is 64.94 mW in the workload run (goal 71.1 mW) and 56.29 mW in the
+resize run (``signoff/sre_c0_study.toml -D run=test=resize --only power``
+on the same databases), and the static drop
+is 1.98 mV (0.165%) on VDD and 1.62 mV (0.135%) on VSS. The mutant
+survivor is still only the one of release 1.0.1. The own checks gave the
+following.
+
+=========================  ===================================================
+Check                      Result
+=========================  ===================================================
+scan shift                 chain 0 174 flops, chains 1 to 7 1,475 or 1,476,
+                           no mismatch
+reset X                    no control output unknown after reset (C0 RTL)
+spare groups               283 of 283 tiles with logic hold a complete group
+TopMetal2                  nothing drawn
+clocks (sign-off SPEF)     2.845 / 0.539 ns slow, 1.230 / 0.235 ns fast
+floorplan (scan stage)     416 rows, both row widths met, 52.92%
+views                      func and shift SDC at both corners equal to the
+                           block's own constraints
+DT1 loop                   address +0.160 ns, read +0.392 ns, 0.552 ns in
+                           all, no ECO cell on the loop or its clocks
+=========================  ===================================================
+
+The final files of c04 have the following SHA-256 sums.
+
+==========================  ==================================================================
+File                        SHA-256
+==========================  ==================================================================
+C0 ``final/sre.def``        bbc97621857368ac2b9f7b2c6d8062d6115479ff150d745c4b2eb46ed751fe9d
+C0 ``final/sre.gds``        36684d155aff3cdb3e4a1009e9819dfada2d7167f5fbf8926875afa0a0ea7a9a
+==========================  ==================================================================

@@ -141,8 +141,8 @@ Revision C0
 ===========
 
 The runs of revision C0 and of the B1 power breakdown are given in the
-following table. Runs c01 and c02 of C0 are not the clock-tree trials of the
-same names above. The area is the cell area that sign-off reports.
+following table. Runs c01 to c04 of C0 are not the B0 runs of the same
+names above. The area is the cell area that sign-off reports.
 
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================
 Run    Commit   Stage reached               WNS (ns)  TNS (ns)    Hold (ns)  Overflow  DRC     Area (um2)     Record
@@ -162,4 +162,8 @@ c03    06107b9  GDS, sliver blockages       +0.029    0           +0.053     0  
 c03s   06107b9  c03 with DT1's clock 0.3    -0.930    not read    +0.040     0         n/a     not recorded   c0.rst
                 ns late, extraction before
                 the ECO stage (flow's own)
+c04    396170b  GDS, DT1's clock 0.3 ns     +0.143    0           +0.062     0         0       1,451,570      c0.rst
+                late, ECO tree rule and
+                shift-mode removal repair,
+                sign-off run (extracted)
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================
