@@ -340,7 +340,17 @@ DT1 loop                   address +0.160 ns, read +0.392 ns, 0.552 ns in
                            all, no ECO cell on the loop or its clocks
 =========================  ===================================================
 
-The final files of c04 have the following SHA-256 sums.
+With the figures committed in runs/signoff.csv (commit 4baa0c1),
+``signoff run signoff/sre_c0.toml --release -j 8`` ran on the same
+databases and ended as follows.
+
+::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS sre_c0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Commit 4baa0c1 is release 1.1. The final files of c04 have the following
+SHA-256 sums.
 
 ==========================  ==================================================================
 File                        SHA-256
