@@ -1005,7 +1005,9 @@ and the decoder's second cycle takes at most 6.2 ns at placement, which is
 80% of the 7.75 ns left after the setup uncertainty.
 
 The D0 core is 2519.52 um wide, so the east column of spare tiles is only
-19.5 um wide. Spare groups are seeded 20 um inside their tile, so a tile
-that an edge of the core cuts to less than 40 um gets a placement blockage
-and no group, like the narrow tiles of section 13.3. The spare stage stops
-with an error if any spare cell is legalized outside its tile.
+19.5 um wide. Spare groups are seeded 20 um inside their tile, and
+legalization cannot keep a group inside a tile that an edge of the core
+cuts to less than 40 um. The cells of such a group are therefore packed
+into the tile's rows from the core's edge inward, nearest the seed, and
+held fixed before the other cells are legalized around them. The spare
+stage stops with an error if any spare cell ends up outside its tile.
