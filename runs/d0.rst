@@ -308,6 +308,42 @@ D0 ``final/sre.gds``        2cde9cb283668957a6aaeadb91f7e432f033de421f419a54304a
 ==========================  ==================================================================
 
 
+d09: the east sliver column blocked
+===================================
+
+The own layout check of d08 found one tile of 288 without a complete
+spare group. The D0 core is 2519.52 um wide, so the east column of tiles
+(column 25) is a 19.5 um strip. The spare stage seeds a group 20 um inside
+its tile, which put the seeds of that column outside the core, and
+legalization moved the flop and both ties of tile 25,2 into tile 24,2.
+The stage printed these cells but went on.
+
+Run d09 (commit 9cd3b7c) gave every tile that the core's edge cuts to less
+than 40 um a placement blockage and no group, and made the stage stop on
+any spare cell outside its tile. On d08's tie database the stage then
+placed 297 groups with none outside. Detailed placement was unchanged
+(setup -0.055 ns, DT1's address stage 7.218 ns at placement), but the tree
+stage stopped in its legalization.
+
+::
+
+   [INFO DPL-0034] Detailed placement failed on the following 6 instances:
+   [INFO DPL-0035]  clkbuf_0_u_back.u_out_band.u_ob1.u_capture.gated_clk_clone3
+   [INFO DPL-0035]  u_back.u_out_band.skid_word\[31\]$_DFF_P_
+   [ERROR DPL-0036] Detailed placement failed.
+
+Tile 25,2 lies at the east end of the output band channel between OB0 and
+OB1, and holds the port and skid registers next to the output pins. That
+channel was already full in d08, where the post-tree legalization needed
+its wider reach. The blockage took another 1,771 um2 of rows from it, and
+six tree cells of the output band found no site within the default reach.
+The blockage was therefore replaced: the cells of a group in such a tile
+are packed into the tile's rows from the core's edge inward, nearest the
+seed, and held FIRM before the rest is legalized around them (commit
+e817f70). On d08's tie database this placed all 304 groups inside their
+tiles, seven of them packed, and ``check_placement`` passed.
+
+
 Released revisions
 ==================
 

@@ -202,4 +202,7 @@ d07    5eb46df  d05 to global routing,      -1.823    not read    n/a        0  
 d08    dfec3f1  GDS, d05n's placement, no   +0.034    0           +0.051     0         0       1,468,070      d0.rst
                 box, sign-off run
                 (extracted)
+d09    9cd3b7c  tree stage, stopped         -0.055    not read    n/a        n/a       n/a     not recorded   d0.rst
+                (DPL-0036), east sliver
+                column blocked
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================
