@@ -344,6 +344,31 @@ e817f70). On d08's tie database this placed all 304 groups inside their
 tiles, seven of them packed, and ``check_placement`` passed.
 
 
+d10: sliver groups packed
+=========================
+
+Run d10 (commit e817f70) ran the spare stage with the packed sliver groups
+and went on through the tree. Detailed placement and the tree gave the
+figures of d08 (setup -0.064 ns after the post-tree repair, DT1's address
+stage 7.218 ns at placement). The tree put DT1's clock pin 0.116 ns after
+the mean on placement parasitics, against 0.056 ns in d08. In the global
+route stage, setup repair left -0.299 ns, as in d08, and hold repair then
+stopped in its own first legalization.
+
+::
+
+   [INFO RSZ-0046] Found 244 endpoints with hold violations.
+   [INFO DPL-0035]  u_back.u_out_band.g_entry\[0\].entry_word\[27\]$_DFF_P_
+   [ERROR DPL-0036] Detailed placement failed.
+   Error: global_route.tcl, 62 DPL-0036
+
+Hold repair legalizes the setup repair's 142 buffers and 212 resized cells
+before its first move, with the default reach of 500 sites and 100 rows.
+In d08 that legalization passed and the explicit one after hold repair
+needed the wider reach. The stage now legalizes after setup repair itself,
+with the same fallback to the wider reach (patch 08, commit b912d91).
+
+
 Released revisions
 ==================
 

@@ -205,4 +205,7 @@ d08    dfec3f1  GDS, d05n's placement, no   +0.034    0           +0.051     0  
 d09    9cd3b7c  tree stage, stopped         -0.055    not read    n/a        n/a       n/a     not recorded   d0.rst
                 (DPL-0036), east sliver
                 column blocked
+d10    e817f70  global route, stopped       -0.299    -42.4       n/a        n/a       n/a     not recorded   d0.rst
+                (DPL-0036), sliver groups
+                packed
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================
