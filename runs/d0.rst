@@ -369,6 +369,47 @@ needed the wider reach. The stage now legalizes after setup repair itself,
 with the same fallback to the wider reach (patch 08, commit b912d91).
 
 
+d11: hold repair retried with the wider reach
+=============================================
+
+A first try of patch 08 legalized the setup repair's buffers ahead of hold
+repair, and the stage stopped again, since hold repair legalizes after its
+first buffers (67,740 cells, 215 more than after setup repair). This time
+the cell without a site was ``entry_word[29]``, and in d10 it was
+``entry_word[27]``, from the same input database. Patch 08 (commit
+c5fb48f) instead catches a hold repair that stops in its own legalization,
+legalizes with the wider reach and runs the repair again, at most three
+times. In run d11 the first try stopped on ``u_ob0.read_data[29]`` and the
+second passed, with one cell moved 351 um. The stages gave the following
+figures at the slow corner on the flow's own parasitics.
+
+=================================  ==========  ==========  ==========
+Stage                              Setup (ns)  TNS (ns)    Hold (ns)
+=================================  ==========  ==========  ==========
+detailed placement                 -0.057      -0.254      n/a
+post-tree repair                   -0.064      -0.064      +0.088
+global route, before repair        -0.679      not read    -0.014
+global route, after repair         -0.129      -0.303      +0.095
+ECO, first round                   +0.047      0           +0.011
+ECO, second round                  +0.100      0           +0.023
+=================================  ==========  ==========  ==========
+
+Global routing overflowed nowhere and detailed routing ended with no
+violation. The layout check then passed for all 289 tiles with logic (304
+groups, 3,040 spare cells), and the resize-run power was 60.35 mW
+(``signoff/sre_d0_study.toml -D run=test=resize --only power``).
+
+The sign-off run was stopped after 13 groups had passed (slack 42 of 42,
+clocks, electrical, corners, coverage, routing among them), because the
+macro read script on its extraction put DT1's clock pin 0.146 ns after the
+mean, against the 0.10 ns that the loop check allows. The loop itself held
+(address +0.185 ns, read +0.458 ns). The tree builder had hung DT1's pin
+behind a delay buffer of its own after DT0's, 0.116 ns late on placement
+parasitics, and the tree stage only pads an early table pin. Patch 09
+(commit 6930b78) removes the delay buffer that drives a table pin alone
+while that pin is more than 0.05 ns late.
+
+
 Released revisions
 ==================
 

@@ -208,4 +208,8 @@ d09    9cd3b7c  tree stage, stopped         -0.055    not read    n/a        n/a
 d10    e817f70  global route, stopped       -0.299    -42.4       n/a        n/a       n/a     not recorded   d0.rst
                 (DPL-0036), sliver groups
                 packed
+d11    c5fb48f  GDS, hold repair retried    +0.100    0           +0.023     0         0       not recorded   d0.rst
+                with the wider reach;
+                sign-off run stopped, DT1
+                clock 0.146 ns late
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================
