@@ -967,6 +967,10 @@ it, so that no stage is met by moving slack from the other. No cell that
 the ECO stage adds may stand on either loop, on either table's clock or in
 the tree above their capture registers.
 
+The tree stage aims the table pins after the tree is built. A pin more
+than 0.05 ns before the mean gets a buffer of its own, and a pin more than
+0.05 ns after it loses the delay buffer that drives it alone.
+
 17.4 Other paths
 ----------------
 
