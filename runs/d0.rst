@@ -410,13 +410,114 @@ parasitics, and the tree stage only pads an early table pin. Patch 09
 while that pin is more than 0.05 ns late.
 
 
+d12: late table clock pin
+=========================
+
+Run d12 is ``make d0-final`` on eight threads from the tree stage, with
+the d0/flow patches of commit 6930b78, on d10's placement. The tree stage
+removed DT1's own delay buffer, which put its pin 0.004 ns after the mean
+on placement parasitics (DT0's 0.012 ns after it). Every hold repair
+passed at its first try this time, and the legalizations after the post-
+tree repair and after hold repair in global routing again needed the wider
+reach. The stages gave the following figures at the slow corner on the
+flow's own parasitics.
+
+=================================  ==========  ==========  ==========
+Stage                              Setup (ns)  TNS (ns)    Hold (ns)
+=================================  ==========  ==========  ==========
+detailed placement                 -0.057      -0.254      n/a
+post-tree repair                   -0.064      -0.064      +0.088
+global route, before repair        -0.778      not read    -0.011
+global route, after repair         -0.063      -0.116      +0.092
+ECO, first round                   +0.082      0           -0.002
+ECO, second round                  +0.083      0           +0.010
+=================================  ==========  ==========  ==========
+
+The first ECO round started from -0.834 ns on the flow's extraction, with
+one net extracted in part (the extractor's fault of runs/closure.rst),
+and the second round found no such net. Global routing overflowed
+nowhere and detailed routing ended with no violation.
+
+Sign-off of d12
+---------------
+
+``make d0-signoff`` with ``RECORD=1`` ran at commit b8c786b. Its flow
+and floorplan steps rebuilt nothing, and the sign-off run
+(``signoff run signoff/sre_d0.toml -j 8 --record``) ended as follows.
+
+::
+
+   PASS  slack        42 of 42 items passed, 131 s
+   PASS  clocks       16 of 16 items passed, 312 s
+   PASS  power        4 of 4 items passed, 836 s
+   PASS  lvs          14 of 14 items passed, 973 s
+   PASS  ir           2 of 2 items passed, 2133 s
+   PASS  gatesim      18 of 18 items passed, 2896 s
+   PASS  mutants      2 of 2 items passed, 2902 s
+   PASS  drc          3 of 3 items passed, 3241 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sre_d0: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup at the slow corner holds +0.083 ns, from the resizer's
+``select_a[5][0]`` to ``addend_a[5][25]``. Hold holds +0.010 ns at the
+fast corner, from the host table-write address register
+``host_table_address[7]`` to DT1's address. That path ends on the loop's
+nets, which the ECO stage holds free of new cells, so it got no hold
+buffer there. The figures are 53,348 synthesized cells, 1,466,837 um2 of
+cells, a die of 4,059,261 um2 and 69.04 mW in the workload run (goal
+70.0 mW). The static drop is 1.46 mV (0.12%) on the worst rail. The only
+mutant survivor is release 1.0.1's ``wait_valid``. The unit breakdown of
+d08's power above was not made again for d12, whose total is 0.08 mW
+lower.
+
+The own checks ran by hand beside the sign-off run, on its extraction,
+and again as the last steps of ``make d0-signoff``, which ended with all
+11 of its steps passed. They gave the following, with the placement gate
+of ``scripts/check_placed_gate.tcl`` on d10's placement, which d12 shares. The macro reads are those of
+``scripts/d0_baseline.tcl`` on the same extraction.
+
+=========================  ===================================================
+Check                      Result
+=========================  ===================================================
+floorplan (scan stage)     417 rows, 52.92%, both row widths met
+scan shift                 chain 0 174 flops, chains 1 to 7 1,498, no mismatch
+reset X                    no control output unknown after reset (D0 RTL)
+spare groups               289 of 289 tiles with logic hold a complete group
+TopMetal2                  nothing drawn
+clocks (sign-off SPEF)     2.623 / 0.525 ns slow, 1.138 / 0.200 ns fast
+decoder loops              DT0 +2.366 / +0.596 ns, DT1 +0.318 / +0.586 ns,
+                           clock pins +0.019 and +0.017 ns from the mean, no
+                           ECO cell on either loop or its clocks
+views                      ``make views-d0`` and ``make views-check-d0`` pass
+                           in both modes at both corners
+macro reads                TB0a +0.411, TB0b +0.478, TB1a +0.384, TB1b +0.463,
+                           DT0 +0.596, DT1 +0.586, QT +1.959, EC +1.564,
+                           OB0 +0.573, OB1 +0.464 ns; captures within 34 um
+resize-run power           60.31 mW (``signoff/sre_d0_study.toml -D
+                           run=test=resize --only power``)
+placement gate             FAIL, DT1's address stage 7.218 ns against 6.2 ns
+                           (pending), DT0's 5.084 ns, setup -0.057 ns
+=========================  ===================================================
+
+The final files of d12 have the following SHA-256 sums.
+
+==========================  ==================================================================
+File                        SHA-256
+==========================  ==================================================================
+D0 ``final/sre.def``        296d8ded7dc58993c35e51ca6b2d723dbb6d943dd25b43da09ad5778eeed362f
+D0 ``final/sre.gds``        2741f33e1cbe89361b5df8469f9eb033dc4621ca019317b25e9d914b213c48ef
+==========================  ==================================================================
+
+
 Released revisions
 ==================
 
 D0 keeps its RTL, constraints, settings and patches in ``d0/`` and builds
 under ``build/d0``, so no stage input of B0, B1 or C0 changed. At commit
-6f95f5c, ``make final``, ``make c0-final`` and ``make b1`` on the build
-folder of releases 1.0.1 and 1.1 rebuilt nothing (2, 2 and 25 s, the last
+6f95f5c, and again at commit 7b331e8 before run d09, ``make final``,
+``make c0-final`` and ``make b1`` on the build
+folder of releases 1.0.1 and 1.1 rebuilt nothing (at most 25 s, the last
 writing only the B1 sources and cases), and the final DEF files have the
 SHA-256 sums of those releases.
 

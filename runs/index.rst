@@ -212,4 +212,7 @@ d11    c5fb48f  GDS, hold repair retried    +0.100    0           +0.023     0  
                 with the wider reach;
                 sign-off run stopped, DT1
                 clock 0.146 ns late
+d12    6930b78  GDS, late table clock pin   +0.083    0           +0.010     0         0       1,466,837      d0.rst
+                loses its delay buffer,
+                sign-off run (extracted)
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================
