@@ -258,8 +258,11 @@ D2    TB and OB reads fail at 130 MHz once    serious   The grade is 125 MHz (17
       counted, and DT0 had no loop target.              DT0 has the same loop targets as DT1.
 
 D3    A placement 0.38 ns short of the        serious   The tree is built only with zero placed       ``check_placed_gate.tcl``
-      clock ends about 1.2 ns short after               slack and each address stage at most          on runs d01 to d06
-      extraction.                                       6.2 ns at placement (17.5).
+      clock ends about 1.2 ns short after               slack and each address stage at most          on runs d01 to d06 and
+      extraction.                                       6.2 ns at placement (17.5). DT1's stage       d12 (pending); the loop
+                                                        took 7.218 ns after three attempts and is     check on d12's sign-off
+                                                        listed as open. The loop lost nothing from    extraction
+                                                        placement to extraction in d08 and d12.
 
 D4    ``axil_clk`` paths lose twice what      minor     The baseline lists ``clk`` paths under        run d00 path table
       ``clk`` paths lose.                               0.333 ns and ``axil_clk`` paths under
