@@ -471,6 +471,23 @@ mutant survivor is release 1.0.1's ``wait_valid``. The unit breakdown of
 d08's power above was not made again for d12, whose total is 0.08 mW
 lower.
 
+With those figures recorded, ``signoff run signoff/sre_d0.toml --release
+-j 8`` ran on the same databases at commit a3ebf84, which changes only
+records and documents after b8c786b, and ended as follows. Release 1.2 is
+that commit. Its DRC leaves out the kit's extra rules, as a release of
+over 10,000 cells does, and the main sign-off run above passed them.
+
+::
+
+   PASS  drc          3 of 3 items passed, 1471 s
+   PASS  mutants      2 of 2 items passed, 2325 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS sre_d0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release run does not judge the pending row of the placement gate,
+which is the project's own check, so D0 is released with that row open.
+
 The own checks ran by hand beside the sign-off run, on its extraction,
 and again as the last steps of ``make d0-signoff``, which ended with all
 11 of its steps passed. They gave the following, with the placement gate
