@@ -234,7 +234,8 @@ C7    Spare groups already hold a tie-high    minor     They keep their own ties
 
 C8    A second full-size level adds to CI.    minor     CI runs C0's function checks and its flow     CI time of the
                                                         through global placement beside B0's, each    landings with C0
-                                                        group in its own log.                         (README section 2)
+                                                        group in its own log.                         (runs/releases.rst,
+                                                                                                      section 4)
 ====  ======================================  ========  ============================================  ========================
 
 6 Revision D0
@@ -271,5 +272,6 @@ D4    ``axil_clk`` paths lose twice what      minor     The baseline lists ``clk
 
 D5    A third full-size level in CI           minor     CI gives B0 and D0 six threads each and C0    CI time of the first
       overruns its time or the cores.                   two, and C0's flow and mutants run only in    landing with D0
-                                                        ``make signoff``.                             (README section 2)
+                                                        ``make signoff``.                             (runs/releases.rst,
+                                                                                                      section 4)
 ====  ======================================  ========  ============================================  ========================
