@@ -348,9 +348,13 @@ $(D0_FLOW)/synth/sre.v: $(D0_FLOW)/synth/inputs.sha
 	FLOW_BUILD=$(D0_FLOW) RTL_FILES="$(D0_RTL)" \
 	  $(YOSYS) -q -l $(D0_FLOW)/synth/synth.log -c $(D0_SOURCES)/flow/synth.tcl
 
+# The ECO stage reads the loop's cell set from a file of its own, so that
+# the stages before it keep their stamps
+d0_sourced_eco := d0/flow/decoder_loop.tcl
+
 define d0_stage_stamp
 $(D0_FLOW)/$(1)/inputs.sha: $(D0_FLOW)/$(2) $(D0_SOURCES)/flow/applied FORCE
-	$$(call stamp,$(D0_FLOW)/$(2) $(D0_SOURCES)/flow/$(1).tcl $(C0_SETTINGS) $(D0_SETTINGS) $(if $(timed_$(1)),$(D0_SDC)) $(sourced_$(1)))
+	$$(call stamp,$(D0_FLOW)/$(2) $(D0_SOURCES)/flow/$(1).tcl $(C0_SETTINGS) $(D0_SETTINGS) $(if $(timed_$(1)),$(D0_SDC)) $(sourced_$(1)) $(d0_sourced_$(1)))
 endef
 $(foreach stage,$(C0_STAGES),$(eval $(call d0_stage_stamp,$(stage),$(or $(c0_previous_$(stage)),$(previous_$(stage))))))
 

@@ -967,6 +967,12 @@ it, so that no stage is met by moving slack from the other. No cell that
 the ECO stage adds may stand on either loop, on either table's clock or in
 the tree above their capture registers.
 
+Each loop ends at the decoder's input of its table's address select. The
+host's table-write registers (``host_active``, ``host_table_address`` and
+the host read and write strobes) drive the other input of the select, so
+they and every cell that only they drive are off the loop. The ECO stage
+repairs the hold of that write path with its usual margin of 0.05 ns.
+
 The tree stage aims the table pins after the tree is built. A pin more
 than 0.05 ns before the mean gets a buffer of its own, and a pin more than
 0.05 ns after it loses the delay buffer that drives it alone.

@@ -27,11 +27,22 @@ step() {
 step flow       make final THREADS="$threads"
 step floorplan  make check THREADS="$threads"
 
-# Revision B1 from the B0 final database, then both sign-off runs side by
-# side with half the threads each
+# Revision B1 from the B0 final database, which also writes the B1 bench
+# sources that every level's bench reads
 step b1         make b1 THREADS="$threads"
-# RECORD=1 writes the figures of both runs into runs/signoff.csv
+
+# Revisions C0 and D0, each rebuilt from its own sources with its sign-off
+# run and own checks, beside the B0 and B1 sign-off runs, with half the
+# threads for each of the four runs. One level after another took about
+# eight hours, longer than a working session.
 half=$(( (threads + 1) / 2 ))
+export BENCH_SOURCES=written SIGNOFF_JOBS=$half
+scripts/run_signoff_c0.sh > build/signoff_c0.log 2>&1 &
+c0_run=$!
+scripts/run_signoff_d0.sh > build/signoff_d0.log 2>&1 &
+d0_run=$!
+
+# RECORD=1 writes the figures of every run into runs/signoff.csv
 record=()
 if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
@@ -67,10 +78,10 @@ step xor        make xor
 step views      make views
 step views_sdc  make views-check
 
-# Revisions C0 and D0, each rebuilt from its own sources, with its sign-off
-# run and own checks
-step c0         scripts/run_signoff_c0.sh
-step d0         scripts/run_signoff_d0.sh
+step c0         wait "$c0_run"
+tail -n 40 build/signoff_c0.log
+step d0         wait "$d0_run"
+tail -n 40 build/signoff_d0.log
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -28,13 +28,17 @@ step() {
 step flow       make c0-final THREADS="$threads"
 step floorplan  make c0-check THREADS="$threads"
 
-# The bench reads B1's cases and model, which make b1_rtl writes
-step bench_src  make b1_rtl
+# The bench reads B1's cases and model, which make b1_rtl writes. Under
+# make signoff they are written once before every level's run starts,
+# since each run reads them while the others go on.
+if [ "${BENCH_SOURCES:-}" != written ]; then
+  step bench_src make b1_rtl
+fi
 record=()
 if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
-step signoff    signoff run signoff/sre_c0.toml -j "$threads" "${record[@]}"
+step signoff    signoff run signoff/sre_c0.toml -j "${SIGNOFF_JOBS:-$threads}" "${record[@]}"
 
 # Own checks
 extracted=build/signoff/sre_c0/parasitics
