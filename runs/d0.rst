@@ -527,6 +527,87 @@ D0 ``final/sre.gds``        2741f33e1cbe89361b5df8469f9eb033dc4621ca019317b25e9d
 ==========================  ==================================================================
 
 
+d13: host address hold
+======================
+
+In d12 the fast-corner hold of +0.010 ns ran from the host table-write
+address register ``host_table_address[7]`` into DT1's address. The loop's
+cell set was walked back from each table's address, read and enable pins
+through every input of the address select, so the host registers and the
+cells between them and the select counted as loop cells, and the ECO stage
+held their nets free of hold buffers.
+
+D0's ECO stage now reads its loop set from ``d0/flow/decoder_loop.tcl``
+(patch 10, stamped on the ECO stage alone). The set is the same walk with
+the host side taken out: the ``host_*`` registers and every cell whose
+driven inputs all come from them. On d12's extraction that removes 48 of
+2,941 cells: the 14 host registers, 9 fan-out buffers, 18 gates (8
+``nor2b``, 8 ``nand2``, 2 ``and2``), 5 delay cells of the global-route
+hold repair and 2 wire buffers. The select
+gates themselves, such as ``sg13g2_a21oi_2`` ``_051905_`` ahead of DT1's
+``A_ADDR[0]``, stay on the loop.
+
+Run d13 is ``make d0-final`` on eight threads at commit 4f077f0 in the
+build folder of d12. Every stage up to extraction kept its stamp, so only
+the ECO stage, fill and final ran, on d12's routed and extracted database.
+The ECO stage added four ``sg13g2_dlygate4sd3_1`` delay cells on the host
+side of DT1's select, and one long-net buffer on the host side of DT0's.
+
+=====================  ==========================  =================================
+Cell                   Place (um)                  Net
+=====================  ==========================  =================================
+``hold39594``          (838.1, 412.0)              ``host_table_address[7]`` into
+                                                   ``_051478_`` (nor2b)
+``hold39596``          (939.4, 404.5)              ``host_table_address[2]`` into
+                                                   ``_051782_`` (nor2b)
+``hold39597``          (969.1, 404.5)              ``host_table_address[4]`` into
+                                                   ``_051656_`` (nor2b)
+``hold39600``          (805.4, 294.8)              ``host_dt1_write`` into
+                                                   ``_051932_`` (and2)
+``eco_long_039521``    (955.7, 328.9)              ``_079786_`` (nand2, host side of
+                                                   DT0's select), long net
+=====================  ==========================  =================================
+
+The hold from the host registers into each table's address, read and
+enable pins, timed at the fast corner on the flow's own extraction, is
+given in the following table.
+
+=========  ==============================  ==============================
+Table      d12 (extraction before ECO)     d13 (after ECO)
+=========  ==============================  ==============================
+DT1        +0.010 ns, address bit 7        +0.068 ns, address bit 3
+DT0        +0.068 ns, address bit 8        +0.056 ns, address bit 8
+=========  ==============================  ==============================
+
+The flow's worst hold rose from +0.010 to +0.050 ns, and its worst setup
+stayed at +0.082 ns. The sign-off figures of this ECO come from the clean
+``make signoff`` below.
+
+The loop check (``SETTINGS=d0/flow/decoder_loop.tcl``) on d13's final
+database, timed on the flow's extraction, passes: DT0 +2.366 / +0.596 ns,
+DT1 +0.264 / +0.586 ns, clock pins +0.019 and +0.017 ns from the mean,
+and 2,901 loop cells and 37 clock cells that all stood before the ECO
+stage. ``scripts/d0_loop_probe.tcl`` wrote two copies of that database
+with one ``sg13g2_buf_1`` at DT1's ``A_ADDR[0]`` select. The check failed
+on the buffer at the decoder's input (pin A2, driven by ``_051903_``)
+and passed the one at the host's input (pin B1, driven by ``_051904_``).
+
+::
+
+   FAIL  2902 loop cells and 37 clock cells stand before the ECO stage, added: loop_probe_decoder39609 (sg13g2_buf_1)
+   pass  2901 loop cells and 37 clock cells stand before the ECO stage
+
+With release 1.2's loop set (``SETTINGS=d0/flow/settings.tcl``), the
+same check fails on d13's database, since it counts the new host-side
+cells as loop cells.
+
+::
+
+   FAIL  2954 loop cells and 37 clock cells stand before the ECO stage, added: eco_long_039521 (sg13g2_buf_8), hold39600 (sg13g2_dlygate4sd3_1), hold39594 (sg13g2_dlygate4sd3_1), hold39597 (sg13g2_dlygate4sd3_1), hold39596 (sg13g2_dlygate4sd3_1)
+
+Both probes now run as steps of ``make d0-signoff``. d13's final DEF has
+the SHA-256 sum 886354759c8d0434a73e170a0d413ecba3f4842eb55fa78fe34f9372494d5593.
+
 Released revisions
 ==================
 

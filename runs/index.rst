@@ -215,4 +215,8 @@ d11    c5fb48f  GDS, hold repair retried    +0.100    0           +0.023     0  
 d12    6930b78  GDS, late table clock pin   +0.083    0           +0.010     0         0       1,466,837      d0.rst
                 loses its delay buffer,
                 sign-off run (extracted)
+d13    4f077f0  d12's routed database, ECO  +0.082    0           +0.050     0         n/a     not recorded   d0.rst
+                stage with the host side
+                off the loop (flow's own
+                extraction)
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================
