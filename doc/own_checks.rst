@@ -35,6 +35,10 @@ Script                               Check
                                      table clocks or their captures
 ``scripts/check_placed_gate.tcl``    D0: placed slack and the time of each table's
                                      address stage at detailed placement
+``scripts/d0_loop_probe.tcl``        D0: the loop check on copies of the final
+                                     database with one buffer at DT1's address
+                                     select, failing on the decoder's side and
+                                     passing on the host's side
 ===================================  ================================================
 
 The SDCs limit no clock-path slew, so no own slew check runs. The sign-off
@@ -46,4 +50,6 @@ TopMetal2, a lowered limit, a wrong tie instance, a hold margin of 5 ns, a
 moved cell, a channel register under the inner row, a port delay left out
 of a view SDC, a core one row too low or one site too narrow, B0's
 database for the C0 loop check, and C0's released database at the D0
-clocks for the D0 loop check and placement gate.
+clocks for the D0 loop check and placement gate. The D0 loop check is
+also run on a buffer at the decoder's side of DT1's address select in
+every ``make d0-signoff``, which passes only when the check fails on it.
