@@ -60,18 +60,18 @@ sre_d0,bench_cycles_per_block,64
 sre_d0,bench_lanes,4
 sre_d0,bench_resize_cycles_per_block,64
 sre_d0,bench_resize_worst_cycles_per_block,64
-sre_d0,cell_area_um2,1.46684e+06
+sre_d0,cell_area_um2,1.46698e+06
 sre_d0,core_area_um2,3.97142e+06
 sre_d0,die_area_um2,4.05926e+06
 sre_d0,excepted_endpoints,26
 sre_d0,exceptions,4
-sre_d0,hold_slack_ns,0.009856
+sre_d0,hold_slack_ns,0.050451
 sre_d0,max_delays_ns,4
 sre_d0,period_ns,8
-sre_d0,power_mw,69.0428
+sre_d0,power_mw,69.0619
 sre_d0,resize_rate_excess_cycles,0
 sre_d0,resize_worst_excess_cycles,0
-sre_d0,setup_slack_ns,0.0825
+sre_d0,setup_slack_ns,0.074103
 sre_d0,synth_cells,53348
 sre_d0,timed_endpoints,48307
-sre_d0,wire_length_um,5.61994e+06
+sre_d0,wire_length_um,5.62205e+06

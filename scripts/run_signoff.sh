@@ -31,16 +31,10 @@ step floorplan  make check THREADS="$threads"
 # sources that every level's bench reads
 step b1         make b1 THREADS="$threads"
 
-# Revisions C0 and D0, each rebuilt from its own sources with its sign-off
-# run and own checks, beside the B0 and B1 sign-off runs, with half the
-# threads for each of the four runs. One level after another took about
-# eight hours, longer than a working session.
+# At most two sign-off runs go side by side, with half the threads each.
+# Four at once took more than the machine's 48 GB, and the kernel killed
+# one of them. B0 and B1 come first, then C0 and D0 beside B0's checks.
 half=$(( (threads + 1) / 2 ))
-export BENCH_SOURCES=written SIGNOFF_JOBS=$half
-scripts/run_signoff_c0.sh > build/signoff_c0.log 2>&1 &
-c0_run=$!
-scripts/run_signoff_d0.sh > build/signoff_d0.log 2>&1 &
-d0_run=$!
 
 # RECORD=1 writes the figures of every run into runs/signoff.csv
 record=()
@@ -55,6 +49,14 @@ step signoff    wait "$b0_run"
 tail -n 40 build/signoff_sre.log
 step signoff_b1 wait "$b1_run"
 tail -n 40 build/signoff_sre_b1.log
+
+# Revisions C0 and D0, each rebuilt from its own sources with its sign-off
+# run and own checks. One level after another took about eight hours.
+export BENCH_SOURCES=written SIGNOFF_JOBS=$half
+scripts/run_signoff_c0.sh > build/signoff_c0.log 2>&1 &
+c0_run=$!
+scripts/run_signoff_d0.sh > build/signoff_d0.log 2>&1 &
+d0_run=$!
 
 # Own checks
 step scan_shift python3 scripts/scan_shift.py "$final/sre.odb"
