@@ -235,7 +235,7 @@ C7    Spare groups already hold a tie-high    minor     They keep their own ties
 C8    A second full-size level adds to CI.    minor     CI runs C0's function checks and its flow     CI time of the
                                                         through global placement beside B0's, each    landings with C0
                                                         group in its own log.                         (runs/releases.rst,
-                                                                                                      section 4)
+                                                                                                      section 5)
 ====  ======================================  ========  ============================================  ========================
 
 6 Revision D0
@@ -273,5 +273,49 @@ D4    ``axil_clk`` paths lose twice what      minor     The baseline lists ``clk
 D5    A third full-size level in CI           minor     CI gives B0 and D0 six threads each and C0    CI time of the first
       overruns its time or the cores.                   two, and C0's flow and mutants run only in    landing with D0
                                                         ``make signoff``.                             (runs/releases.rst,
-                                                                                                      section 4)
+                                                                                                      section 5)
+====  ======================================  ========  ============================================  ========================
+
+7 Closure of Revision D0
+========================
+
+A closure floorplan of D0, with DT0 moved over DT1 and a wider output band
+channel, was drafted and read in the same way against the requirements,
+release 1.2's repository and run records and the macros' LEF. Five serious
+findings withdrew it, and the sixth became part of the closure. The
+findings are given in the following table.
+
+====  ======================================  ========  ============================================  ========================
+Id    Failing case                            Severity  Fix or reason for none                        Covered by
+====  ======================================  ========  ============================================  ========================
+E1    The input stream pins lose their        serious   Floorplan withdrawn.                          none needed
+      range on the west edge with DT0
+      over DT1.
+
+E2    The output band channel can grow by     serious   Floorplan withdrawn. The wider legalization   runs d10, d11, d14
+      6.8 um at most.                                   stays, and the full channel is listed open.
+
+E3    The move leaves the worst path's        serious   Floorplan withdrawn. The placement gate's     ``signoff/pending``
+      fixed points in place, so only the                miss stays listed with its three attempts,
+      consume select's hop shortens.                    and the row says why the move was not made.
+
+E4    A cone between two pin edges repeats    serious   Floorplan withdrawn. A later floorplan of     none needed
+      d07's routing failure.                            the loop is judged at global routing.
+
+E5    A floorplan setting that stays off      serious   The closure changes only D0's ECO stage,      stamps of d13 (runs/d0.rst)
+      still rebuilds D0.                                whose loop set lives in a file stamped on
+                                                        that stage alone.
+
+E6    The loop's cell set holds the host      serious   The loop ends at the decoder's input of each  run d13, the loop check
+      write address, so its hold cannot be              address select (17.3), and the ECO stage      and its two probes in
+      repaired.                                         repairs the host side's hold.                 ``make d0-signoff``
+
+E7    The floorplan check holds the           minor     None needed while the floorplan stands.       none needed
+      released macro places.
+
+E8    The loop's wire length came from        minor     The pending row gives the 2.1 mm with its     ``signoff/pending``
+      another run.                                      run, d05.
+
+E9    The rule for taking the floorplan to    minor     Withdrawn with the floorplan.                 none needed
+      GDS was not measurable.
 ====  ======================================  ========  ============================================  ========================

@@ -358,3 +358,50 @@ File                        SHA-256
 C0 ``final/sre.def``        bbc97621857368ac2b9f7b2c6d8062d6115479ff150d745c4b2eb46ed751fe9d
 C0 ``final/sre.gds``        36684d155aff3cdb3e4a1009e9819dfada2d7167f5fbf8926875afa0a0ea7a9a
 ==========================  ==================================================================
+
+c05: C0 in the clean make signoff
+=================================
+
+Run c05 is C0 as ``make signoff`` rebuilt it from an empty build folder in
+a fresh clone, on eight threads, with the flow inputs of release 1.1
+(stages run at commit 322eb8b, ``make signoff`` at commit 3d7918e, which
+rebuilt nothing). Every stage up to the clock tree gave c04's databases.
+The post-tree stage did not. From the same tree database and scripts its
+``optimize_mirroring`` mirrored 27,160 cells where c04's mirrored 27,159.
+Two further runs of that stage alone on c04's tree database, both on
+eight threads, mirrored 27,160 cells each, and they differ from each other
+in the orientation of two flops (``u_transform.u_tile_buf.bank_state[2]``
+and ``u_transform.u_resizer.u_intermediate.g_row[6].row_q[61]``). The
+command does not repeat at a fixed thread count, a fault that OpenROAD's
+pull request 10573 ("dpl: make optimize_mirroring deterministic") also
+names. Every later stage follows from it, so c05's final DEF differs from
+release 1.1's.
+
+==========================  ==================================================================
+File                        SHA-256
+==========================  ==================================================================
+C0 ``final/sre.def``        6f3aedab1b1feff509c45608f7f184951739d77f269dd45da657a97d4ccc59a7
+C0 ``final/sre.gds``        9d1637edf363ae09d60a1b77a3df9289b8846307502d4616cdfcd5661c446485
+==========================  ==================================================================
+
+C0's sign-off run in ``make signoff`` (``-j 4 --record``, beside D0's)
+ended SIGNOFF FAIL with 27 checks passed. One SRAM output is over its
+load limit at the slow corner in both modes:
+
+::
+
+   FAIL  electrical   17 of 19 items passed, 350 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_ec.u_macro/A_DOUT[47] 64.22 fF (at most 64)
+
+Release 1.1's worst pin of that kind was EC's ``A_DOUT[63]`` at 63.83 fF,
+0.17 fF under the limit. The ECO stage buffers a driver only where the
+flow's own extraction already shows it over its limit, so c04 met the
+limit by less than the difference between the two extractions. Setup is
++0.075 ns and hold +0.052 ns. Every own check of C0 passed (9 steps with
+the sign-off run's failure as the tenth): scan shift, reset X, spare
+groups, TopMetal2, the floorplan, both clock trees (2.863 / 0.538 ns slow,
+1.223 / 0.222 ns fast), the DT1 loop (+0.182 / +0.392 ns) and the views.
+
+C0 stays as released in 1.1. A margin on SRAM output loads in C0's ECO
+stage, and a deterministic mirroring step, would each change C0's stage
+scripts and stamps. They are listed in the README and were not made.

@@ -608,6 +608,80 @@ cells as loop cells.
 Both probes now run as steps of ``make d0-signoff``. d13's final DEF has
 the SHA-256 sum 886354759c8d0434a73e170a0d413ecba3f4842eb55fa78fe34f9372494d5593.
 
+d14: D0 in the clean make signoff
+=================================
+
+Run d14 is D0 as ``make signoff`` rebuilt it from an empty build folder in
+a fresh clone (runs/releases.rst, section 5). Its stages up to extraction
+ran at commit 322eb8b and its ECO stage, fill and final at commit f1def57,
+all on eight threads; ``make signoff`` at commit 3d7918e then rebuilt
+nothing.
+
+The stages up to the tree stage repeated d12's databases: the detailed
+placement database differs from d10's only in the orientation of one
+buffer (``fanout32669``), and the tree stage's database is equal to d12's.
+The global-route stage did not repeat. From the same post-tree database
+the legalization after hold repair failed on one output band flop in d12
+and on two in d14 (``u_back.u_out_band.g_entry[1].entry_word[30]`` and
+``[31]``), and its retry with the wider reach then placed 46 cells at the
+east end of the output band channel elsewhere. Two further runs of the
+stage up to hold repair wrote identical databases, and that legalization
+run alone on the written database failed the same way twice (on
+``g_entry[3].entry_word[27]`` and ``[28]``). The difference therefore
+comes from the state that the session carries into that legalization,
+not from an input. A fix would change the global-route stage, which
+this job keeps on its stamp, so it is listed. The final DEF differs from
+d13's.
+
+The ECO stage added 12 hold buffers in its first round and one in the
+second. On the sign-off extraction at the fast corner, the host path
+into DT1's address holds +0.066 ns (``host_table_address[3]``) and into
+DT0's +0.056 ns (``host_table_address[8]``).
+
+D0's part of ``make signoff`` passed all 12 of its steps (``make b1_rtl``
+is run once for every level there). Its sign-off run
+(``signoff run signoff/sre_d0.toml -j 4 --record``, beside C0's) ended
+SIGNOFF PASS with 28 checks passed. The lock is not applicable in a clone
+without the lock folder beside it, and the record was written.
+
+=========================  ===================================================
+Figure or check            d14
+=========================  ===================================================
+setup, slow corner         +0.074 ns
+hold, fast corner          +0.050 ns (shift mode), +0.052 ns (func)
+cell area                  1,466,984 um2
+die area                   4,059,261 um2
+power, workload            69.06 mW (goal 70.0)
+static IR drop             1.46 mV (0.12%)
+DRC                        0 violations
+floorplan (scan stage)     417 rows, 52.92%, both row widths met
+scan shift                 chain 0 174 flops, chains 1 to 7 1,498, no mismatch
+reset X                    no control output unknown after reset (D0 RTL)
+spare groups               289 of 289 tiles with logic hold a complete group
+TopMetal2                  nothing drawn
+clocks (sign-off SPEF)     2.632 / 0.533 ns slow, 1.137 / 0.197 ns fast
+decoder loops              DT0 +2.412 / +0.588 ns, DT1 +0.319 / +0.580 ns,
+                           clock pins +0.023 and +0.022 ns from the mean,
+                           2,901 loop cells and 37 clock cells all before
+                           the ECO stage
+loop probes                fails on ``loop_probe_decoder`` at DT1's
+                           ``A_ADDR[0]`` select, passes ``loop_probe_host``
+views                      ``make views-d0`` and ``make views-check-d0`` pass
+=========================  ===================================================
+
+The placement gate was not run again, since d14's placement equals d10's
+but for one buffer's orientation (7.218 ns, pending). The resize-run power
+and the macro read table were not run on d14.
+
+==========================  ==================================================================
+File                        SHA-256
+==========================  ==================================================================
+D0 ``final/sre.def``        bfdd66a258969a0393c5c5749310cf63026ebbbbb4a79c0dd62e79698671f794
+D0 ``final/sre.gds``        1bc4c92a64a4b7c02816096374c2303920cb06f7d32c9ebaa4b97c0f0f7622c5
+==========================  ==================================================================
+
+The routed picture doc/images/sre_d0_routed.png is d14's GDS.
+
 Released revisions
 ==================
 

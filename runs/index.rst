@@ -120,6 +120,10 @@ f11    690384b  rebuild of f10 from an      +0.041    0           +0.052     0  
                 signoff, both sign-off and
                 release runs SIGNOFF PASS
                 (extracted)
+f12    3d7918e  B0 and B1 rebuilt in the    +0.041    0           +0.052     0         0       1,486,525      releases.rst
+                clean make signoff, equal
+                to f11; B0 SIGNOFF PASS,
+                B1's run killed (memory)
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================
 
 The DRC column of f01 counts the router's own markers; the sign-off
@@ -168,6 +172,10 @@ c04    396170b  GDS, DT1's clock 0.3 ns     +0.143    0           +0.062     0  
                 late, ECO tree rule and
                 shift-mode removal repair,
                 sign-off run (extracted)
+c05    3d7918e  c04 rebuilt in the clean    +0.075    0           +0.052     0         0       1,451,879      c0.rst
+                make signoff, DEF differs
+                (mirroring), SIGNOFF FAIL
+                on one SRAM output load
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================
 
 Revision D0
@@ -219,4 +227,8 @@ d13    4f077f0  d12's routed database, ECO  +0.082    0           +0.050     0  
                 stage with the host side
                 off the loop (flow's own
                 extraction)
+d14    3d7918e  D0 rebuilt in the clean     +0.074    0           +0.050     0         0       1,466,984      d0.rst
+                make signoff with d13's
+                ECO stage, SIGNOFF PASS
+                (extracted)
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================

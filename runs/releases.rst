@@ -224,7 +224,55 @@ clock insertion / skew, fast    1.230 / 0.235 ns                1.138 / 0.200 ns
 The layout picture of D0 is doc/images/sre_d0_routed.png (d12's GDS,
 Metal1 to TopMetal1, ``scripts/gds_image.py``).
 
-4 CI Times
+4 Clean make signoff (commit 3d7918e)
+=====================================
+
+``make signoff`` with ``RECORD=1`` and ``THREADS=8`` ran at commit
+3d7918e in a fresh clone whose build folder started empty. The levels'
+flows had been run there first, side by side on eight threads each:
+``make final`` and ``make c0-final`` at commit 322eb8b, ``make b1``, and
+``make d0-extract`` at 322eb8b followed by ``make d0-final`` at f1def57
+for D0's new ECO stage. The commits between change no stage input, so
+``make signoff`` rebuilt nothing. It ran for 1 h 46 min, with all four
+sign-off runs side by side on four threads each, and ended with 13 steps
+passed and 2 failed. The following table gives each level.
+
+=====  ======  ===============================  ====================  ===============================
+Level  Run     Final DEF (SHA-256)              Sign-off run          Own checks
+=====  ======  ===============================  ====================  ===============================
+B0     f12     76a5a4b8…2b5ed9, equal to        SIGNOFF PASS, 28      all passed, ``make xor`` and
+               release 1.0.1                    checks                the views included
+B1     f12     d126b55d…907fe6, equal to        killed by the kernel  rounding carry and XOR passed
+               release 1.0.1                    (out of memory)
+C0     c05     6f3aedab…c59a7, release 1.1      SIGNOFF FAIL,         9 of 9 passed
+               has bbc97621…51fe9d              electrical (EC
+                                                ``A_DOUT[47]``
+                                                64.22 fF, limit 64)
+D0     d14     bfdd66a2…71f794, d13 has         SIGNOFF PASS, 28      12 of 12 passed, loop probes
+               88635475…4d5593                  checks                included
+=====  ======  ===============================  ====================  ===============================
+
+The block is therefore not signed off by this run. The causes are as
+follows.
+
+* Four sign-off runs side by side took more than the machine's 48 GB, and
+  the kernel killed B1's run after 943 s, with 16 checks passed. The
+  script now runs at most two side by side (commit ab37c7b). B1's final
+  DEF equals release 1.0.1's, whose sign-off passed.
+* C0's post-tree stage does not repeat at a fixed thread count, since
+  ``optimize_mirroring`` orients one or two flops differently from run to
+  run (runs/c0.rst, c05). The rebuilt layout then put 0.22 fF too much on
+  one SRAM output, where release 1.1 met that limit by 0.17 fF. A fix
+  changes C0's stage scripts, which stay as released.
+* D0's global-route stage does not repeat either: the legalization after
+  hold repair fails on different flops of the full output band channel,
+  and its retry places 46 cells elsewhere (runs/d0.rst, d14). D0 passes
+  all the same, and d14 replaces d13 as D0's database.
+
+The recorded figures of D0 come from d14. The figures that C0's failing
+run wrote were not committed, so runs/signoff.csv keeps release 1.1's.
+
+5 CI Times
 ==========
 
 The times of ``.ci/run`` in a clean clone with an empty HOME are given in
