@@ -669,6 +669,24 @@ loop probes                fails on ``loop_probe_decoder`` at DT1's
 views                      ``make views-d0`` and ``make views-check-d0`` pass
 =========================  ===================================================
 
+With d14's figures committed in runs/signoff.csv (commit ab37c7b),
+``signoff run signoff/sre_d0.toml --release -j 8`` ran on d14's databases
+in the same clone at that commit, beside a B1 sign-off run on four
+threads, and ended as follows. Its DRC leaves out the kit's extra rules,
+as a release of over 10,000 cells does, and the run in ``make signoff``
+passed them.
+
+::
+
+   PASS  drc          3 of 3 items passed, 1259 s
+   PASS  mutants      2 of 2 items passed, 2427 s
+   PASS  gatesim      18 of 18 items passed, 2692 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS sre_d0: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+No release was made of d14, since the clean ``make signoff`` that it
+belongs to did not pass at every level (runs/releases.rst, section 4).
+
 The placement gate was not run again, since d14's placement equals d10's
 but for one buffer's orientation (7.218 ns, pending). The resize-run power
 and the macro read table were not run on d14.

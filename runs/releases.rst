@@ -271,6 +271,10 @@ follows.
 
 The recorded figures of D0 come from d14. The figures that C0's failing
 run wrote were not committed, so runs/signoff.csv keeps release 1.1's.
+With D0's figures committed (commit ab37c7b), ``signoff run
+signoff/sre_d0.toml --release -j 8`` on d14 ended SIGNOFF PASS with 29
+checks passed, the record among them (runs/d0.rst, d14). No release was
+made, since the block as a whole is not signed off by this run.
 
 5 CI Times
 ==========
@@ -286,4 +290,6 @@ f1c658c     B0, C0 and D0, beside a sign-off run on       12 of 12    678 s
             eight threads
 a3ebf84     B0, C0 and D0, alone on the machine           12 of 12    527 s
 322eb8b     B0, C0 and D0, alone on the machine           12 of 12    542 s
+9311a71     B0, C0 and D0, beside two sign-off runs on    12 of 12    652 s
+            eight and four threads
 ==========  ============================================  ==========  ========
