@@ -258,7 +258,11 @@ follows.
 * Four sign-off runs side by side took more than the machine's 48 GB, and
   the kernel killed B1's run after 943 s, with 16 checks passed. The
   script now runs at most two side by side (commit ab37c7b). B1's final
-  DEF equals release 1.0.1's, whose sign-off passed.
+  DEF equals release 1.0.1's. Run alone afterwards on that database
+  (``signoff run signoff/sre_b1.toml -j 4`` at commit ab37c7b, beside
+  D0's release run), B1's sign-off ended SIGNOFF PASS with 30 checks
+  passed, the record among them. That run is not part of ``make
+  signoff``.
 * C0's post-tree stage does not repeat at a fixed thread count, since
   ``optimize_mirroring`` orients one or two flops differently from run to
   run (runs/c0.rst, c05). The rebuilt layout then put 0.22 fF too much on
