@@ -162,7 +162,7 @@ again.
 released through two-stage synchronizers inside the block. Each must stay
 asserted for at least 4 ``clk`` cycles (2 ``axil_clk`` cycles) with both
 clocks running, and both are asserted at power-up. After a release every
-port accepts transfers again within 4 ``clk`` cycles.
+port accepts transfers again within 8 ``clk`` cycles.
 
 The effect of each reset alone is given in the following table.
 
@@ -218,7 +218,8 @@ bits are given in the following table.
 Bit    Name            Set when
 =====  ==============  ==============================================================
 0      ``DECODE``      a tile is dropped on a decode error, with no output packet
-1      ``REFUSED``     an access that needs a grant is answered SLVERR
+1      ``REFUSED``     an access that needs a grant is refused or cut (Interface,
+                       section 3), but not for a ``WSTRB`` error
 2      ``ENCODE``      a symbol has no code in EC, so its packet is framed but corrupt
 8      ``SATURATE``    a resizer pass output is clipped (revision B1 only)
 =====  ==============  ==============================================================

@@ -126,8 +126,9 @@ write to ``ID`` or ``STATUS``                                 OKAY, ignored
 access that needs a grant while the clk domain is in reset   SLVERR, nothing changes, ``REFUSED`` set
 access that needs a grant while a tile is in flight           SLVERR, nothing changes, ``REFUSED`` set
 access whose grant edge accepts a header                      SLVERR, nothing changes, ``REFUSED`` set
-granted access cut by ``rst_n`` before it completes           SLVERR, ``REFUSED`` set; a table write
-                                                              may or may not have landed
+granted access cut by ``rst_n`` before it completes           SLVERR, ``REFUSED`` set; a settings write
+                                                              changes nothing, and a table write may
+                                                              or may not have landed
 access cut by ``axil_rst_n``                                  no response; a table write may or may
                                                               not have landed
 granted access                                                OKAY, write performed or data returned

@@ -118,7 +118,7 @@ difference (JPEG EXTEND: a leading 0 bit means a negative value). An AC
 symbol is ``RS = 16 R + S``: ``R`` zeros are skipped and a coefficient of
 ``S`` extra bits (1 to 10) follows. 0x00 ends the block (EOB), and 0xF0
 skips 16 zeros (ZRL). A block also ends after its coefficient at zigzag
-index 63.
+index 63, or after a ZRL that reaches it.
 
 The DC predictor is a 16-bit two's complement value that wraps. It is
 cleared at the start of every tile, and each DC difference is added to it.
@@ -144,7 +144,7 @@ Every entry whose index starts with a short code holds that code, so a code
 of length ``L`` fills ``2^(9-L)`` (AC) or ``2^(8-L)`` (DC) entries. A long
 code is longer than the first-level index. It is resolved by a canonical
 compare of the next 16 stream bits ``W`` (as an unsigned number) with the
-limit registers of the table (Interface, section 4). For each length ``L``,
+limit registers of the table (Interface, section 2). For each length ``L``,
 ``LIMIT_L`` is the largest 16-bit value whose code is ``L`` bits long or
 shorter, that is the last code of length up to ``L``, shifted left by
 ``16 - L``, with 1 bits filled in below it.
@@ -174,7 +174,8 @@ On a decode error the tile is dropped, no output packet is made for it,
 A header word that raised the error counts as that next header. Words
 discarded while the input looks for a header set no error. After the 64th
 block of a tile the input discards the rest of the packet up to and
-including ``tlast``, whatever it holds, and this is not an error.
+including ``tlast``, and this is not an error. A header word there ends
+the packet and starts the next tile.
 
 4 Quantization
 ==============
@@ -330,8 +331,9 @@ sh         sv          rotation         products    cycles per counted block
 1/2        2           90, 270          256         64
 =========  ==========  ===============  ==========  =========================
 
-A pass takes ``8 ceil(32 / LANES)`` cycles, and with ``LANES = 4`` every
-scale pair at every rotation takes 64 cycles a counted block.
+The engine has ``LANES = 4``. A pass takes ``8 ceil(32 / LANES)`` cycles,
+and with ``LANES = 4`` every scale pair at every rotation takes 64 cycles a
+counted block.
 
 The resizer flags a saturation whenever a pass output is clipped by
 ``sat12``. The flag is the net ``resize_saturated``, held high for at least two
@@ -375,14 +377,16 @@ following table.
 =============  ============================================================
 Bits           Meaning
 =============  ============================================================
-``[15:0]``     code of AC symbol ``e``, right-aligned
+``[15:0]``     code of AC symbol ``e``, right-aligned, bits above its length
+               ignored
 ``[20:16]``    its length, 1 to 16, or 0 for no code
-``[47:32]``    code of DC size ``e`` (``e`` up to 11), right-aligned
+``[47:32]``    code of DC size ``e`` (``e`` up to 11), right-aligned, bits
+               above its length ignored
 ``[52:48]``    its length, 1 to 16, or 0 for no code
 =============  ============================================================
 
-A symbol whose length is 0 is emitted as no bits and sets
-``ERROR.ENCODE``. The output is still framed.
+A symbol whose length is 0 is emitted as no bits, its extra bits included,
+and sets ``ERROR.ENCODE``. The output is still framed.
 
 8 Throughput
 ============
