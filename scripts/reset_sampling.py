@@ -664,7 +664,7 @@ def ranges(indices):
     return ",".join(parts)
 
 
-def group(nodes, listed):
+def group(nodes, listed, resets):
     by_q = {node["q"]: node for node in nodes}
     groups = {}
     for port, node, (source, route) in listed:
@@ -680,7 +680,7 @@ def group(nodes, listed):
             sampled += f" (through the {entry['route']})"
         rows.append(dict(port=port, flop=flop, bits=len(entry["bits"]), domain=domain,
                          cleared=", ".join(cleared) or "none", sampled=sampled))
-    rows.sort(key=lambda row: (row["port"], [int(part) if part.isdigit() else part
+    rows.sort(key=lambda row: (resets.index(row["port"]), [int(part) if part.isdigit() else part
                                              for part in re.split(r"(\d+)", row["flop"])]))
     return rows
 
@@ -717,7 +717,7 @@ def check(design_path, output):
         levels = sum(1 for node in nodes if port in node["levels"])
         lines.append(f"  {port}: {cleared} flop bits cleared, {levels} sampling the port itself (not listed)")
 
-    rows = group(nodes, listed)
+    rows = group(nodes, listed, netlist.resets)
     if rows:
         header = ["reset", "flop", "bits", "domain", "cleared by", "sampled net"]
         lines += table(header, [[row["port"], row["flop"], str(row["bits"]), row["domain"],
