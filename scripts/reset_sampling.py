@@ -680,8 +680,8 @@ def group(nodes, listed, resets):
             sampled += f" (through the {entry['route']})"
         rows.append(dict(port=port, flop=flop, bits=len(entry["bits"]), domain=domain,
                          cleared=", ".join(cleared) or "none", sampled=sampled))
-    rows.sort(key=lambda row: (resets.index(row["port"]), [int(part) if part.isdigit() else part
-                                             for part in re.split(r"(\d+)", row["flop"])]))
+    rows.sort(key=lambda row: (resets.index(row["port"]),
+                               [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", row["flop"])]))
     return rows
 
 
