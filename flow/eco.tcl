@@ -284,6 +284,40 @@ foreach line [split $violators "\n"] {
 }
 puts "eco capacitance: $loaded drivers buffered"
 
+# SRAM outputs within 2 fF of their 64 fF limit get the same buffer. The
+# sign-off extraction reads these wires slightly heavier than the flow's
+# (EC's A_DOUT[47] at 64.22 fF in run c05, under the limit here).
+set macro_load_limit 0.062
+set margin_loaded 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set load 0.0
+    foreach corner [dict keys $rc_scale] {
+      set corner_load [sta::capacitance_sta_ui [sta::Net_capacitance [get_nets -of_objects $pin] [sta::find_scene $corner] max]]
+      set load [expr {max($load, $corner_load)}]
+    }
+    if {$load <= $macro_load_limit} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    while {[$block findInst eco_load_$index] ne "NULL" || [$block findNet eco_load_$index] ne "NULL"} {
+      incr index
+    }
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_8 \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_load_$index -net_name eco_load_$index
+    incr margin_loaded
+  }
+}
+puts "eco capacitance: $margin_loaded SRAM outputs buffered within the margin"
+
 # ------------------------------------------------------------------------------
 # Fanout
 # ------------------------------------------------------------------------------
