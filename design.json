@@ -22,6 +22,7 @@
     "rtl/sre_read_seq.sv",
     "rtl/sre_regfile.sv",
     "rtl/sre_requant.sv",
+    "rtl/sre_reset_level.sv",
     "rtl/sre_reset_sync.sv",
     "rtl/sre_resizer.sv",
     "rtl/sre_rotator.sv",

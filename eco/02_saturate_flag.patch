@@ -4,7 +4,7 @@
 
 --- a/rtl/sre.sv
 +++ b/rtl/sre.sv
-@@ -106,6 +106,7 @@
+@@ -110,6 +110,7 @@
    logic        engine_busy;
    logic        decode_error_toggle;
    logic        encode_error_toggle;
@@ -12,7 +12,7 @@
  
    sre_regfile u_regfile (
      .clk                 (axil_clk),
-@@ -141,7 +142,8 @@
+@@ -146,7 +147,8 @@
      .answer_data         (answer_data),
      .engine_busy         (engine_busy),
      .decode_error_toggle (decode_error_toggle),
@@ -22,7 +22,7 @@
    );
  
    // ==========================================================================
-@@ -374,7 +376,6 @@
+@@ -379,7 +381,6 @@
    logic [1:0]        coef_qout;
    logic [7:0]        coef_width;
    logic [7:0]        coef_height;
@@ -32,7 +32,7 @@
      .clk              (clk),
 --- a/rtl/sre_regfile.sv
 +++ b/rtl/sre_regfile.sv
-@@ -38,7 +38,8 @@
+@@ -39,7 +39,8 @@
    input  logic [31:0] answer_data,
    input  logic        engine_busy,
    input  logic        decode_error_toggle,
@@ -42,10 +42,10 @@
  );
  
    // ==========================================================================
-@@ -301,19 +302,11 @@
-   logic [2:0] irq_mask_next;
-   logic       decode_seen;
+@@ -306,19 +307,11 @@
    logic       encode_seen;
+   logic       decode_event;
+   logic       encode_event;
 +  logic       error_write;
    logic       mask_write;
    logic       saturate_flag;
@@ -60,20 +60,20 @@
 -    .value (saturate_enable)
 -  );
 -
-   always_ff @(posedge clk or negedge cross_rst_n) begin
-     if (!cross_rst_n) begin
+   always_ff @(posedge clk) begin
+     if (cross_clear) begin
        decode_seen <= 1'b0;
-@@ -326,7 +319,8 @@
+@@ -336,7 +329,8 @@
  
    // Error flags, a set wins over a clear at the same edge
-   assign error_set     = {encode_error_toggle ^ encode_seen, refused, decode_error_toggle ^ decode_seen};
+   assign error_set     = {encode_event, refused, decode_event};
 -  assign error_clear   = (write_done & !write_error & write_is_error) ? w_data[2:0] : 3'b000;
 +  assign error_write   = write_done & !write_error & write_is_error;
 +  assign error_clear   = error_write ? w_data[2:0] : 3'b000;
    assign error_next    = (error_flags & ~error_clear) | error_set;
    assign mask_write    = write_done & !write_error & write_is_mask;
    assign irq_mask_next = mask_write ? w_data[2:0] : irq_mask;
-@@ -343,6 +337,18 @@
+@@ -353,6 +347,18 @@
      end
    end
  
@@ -89,6 +89,6 @@
 +    end
 +  end
 +
-   // Settings, written when the clk domain grants
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
+   // Settings, written when the clk domain grants. The clk domain samples
+   // them, so they clear at clock edges on the level of axil_rst_n.
+   always_ff @(posedge clk) begin
