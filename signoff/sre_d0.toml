@@ -54,21 +54,37 @@ output_ns = [0.0, 4.0]
 # ------------------------------------------------------------------------------
 
 # The clk and axil_clk domains exchange data on a fixed phase and are timed
-# together, so only the asynchronous resets cross. Each reset port is
-# released into both domains through two-stage synchronizers.
+# together, so only the asynchronous resets cross. Each reset port clears the
+# two-stage synchronizer of its own domain, and a two-stage level
+# synchronizer on clk without a clear samples it for the other domain and
+# for the crossings between the domains.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_core_reset.stage1", "u_core_reset.stage2", "u_axil_core_reset.stage1", "u_axil_core_reset.stage2"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
 modes  = ["func"]
-reason = "clk-domain reset, released by a synchronizer in each domain"
+reason = "clk-domain reset, released by the clk-domain synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+to     = ["u_core_level.stage1"]
+modes  = ["func"]
+reason = "level of rst_n for the register file and the crossing clear, asserted and released at clk edges"
 
 [[crossing]]
 scheme = "reset"
 from   = ["axil_rst_n"]
-to     = ["u_axil_reset.stage1", "u_axil_reset.stage2", "u_core_axil_reset.stage1", "u_core_axil_reset.stage2"]
+to     = ["u_axil_reset.stage1", "u_axil_reset.stage2"]
 modes  = ["func"]
-reason = "axil_clk-domain reset, released by a synchronizer in each domain"
+reason = "axil_clk-domain reset, released by the axil_clk-domain synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["axil_rst_n"]
+to     = ["u_axil_level.stage1"]
+modes  = ["func"]
+reason = "level of axil_rst_n for header acceptance, the settings and the crossing clear, asserted and released at clk edges"
 
 # ------------------------------------------------------------------------------
 # Netlist structure

@@ -91,10 +91,15 @@ set_output_delay {*}$host_clock -min 0.0 $host_test_out
 # Resets
 # ------------------------------------------------------------------------------
 
-# Both resets are asserted asynchronously and released through two-stage
-# synchronizers, so the ports reach only those flops. The bound keeps their
-# wires short.
+# Each reset port reaches the clear pins of its own domain's two-stage
+# synchronizer and the first stage of its level synchronizer on clk, which
+# has no clear. Through the clear arcs it reaches only flops of its own
+# domain, since the flops that the other domain samples clear at clock
+# edges. The ports have no clock, so the bound replaces a port delay and
+# keeps their wires short.
 set_max_delay 4.0 -ignore_clock_latency -from $resets
 
-# Assertion has no clock edge, so the reset ports keep no hold check
+# Assertion has no clock edge, and a level synchronizer's first stage may go
+# metastable on a port change that its second stage resolves, so the reset
+# ports keep no hold check
 set_false_path -hold -from $resets

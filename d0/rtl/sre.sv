@@ -52,24 +52,18 @@ module sre
   // ==========================================================================
 
   logic core_rst_n;
-  logic core_axil_rst_n;
   logic axil_own_rst_n;
-  logic axil_core_rst_n;
-  logic core_cross_rst_n;
-  logic axil_cross_rst_n;
+  logic core_level_rst_n;
+  logic axil_level_rst_n;
+  logic core_in_reset;
+  logic regfile_in_reset;
+  logic cross_clear;
 
   sre_reset_sync u_core_reset (
     .clk         (clk),
     .async_rst_n (rst_n),
     .test_mode   (test_mode),
     .sync_rst_n  (core_rst_n)
-  );
-
-  sre_reset_sync u_core_axil_reset (
-    .clk         (clk),
-    .async_rst_n (axil_rst_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (core_axil_rst_n)
   );
 
   sre_reset_sync u_axil_reset (
@@ -79,16 +73,26 @@ module sre
     .sync_rst_n  (axil_own_rst_n)
   );
 
-  sre_reset_sync u_axil_core_reset (
-    .clk         (axil_clk),
+  // Levels seen by the other domain, asserted and released at clk edges
+  sre_reset_level u_core_level (
+    .clk         (clk),
     .async_rst_n (rst_n),
     .test_mode   (test_mode),
-    .sync_rst_n  (axil_core_rst_n)
+    .level_rst_n (core_level_rst_n)
   );
 
-  // Both ends of every crossing clear while either reset is asserted
-  assign core_cross_rst_n = core_rst_n & core_axil_rst_n;
-  assign axil_cross_rst_n = axil_own_rst_n & axil_core_rst_n;
+  sre_reset_level u_axil_level (
+    .clk         (clk),
+    .async_rst_n (axil_rst_n),
+    .test_mode   (test_mode),
+    .level_rst_n (axil_level_rst_n)
+  );
+
+  assign core_in_reset    = !core_level_rst_n;
+  assign regfile_in_reset = !axil_level_rst_n;
+
+  // Both ends of every crossing clear while either level is asserted
+  assign cross_clear = core_in_reset | regfile_in_reset;
 
   // ==========================================================================
   // Register file (axil_clk)
@@ -112,8 +116,9 @@ module sre
     .clk                 (axil_clk),
     .rst_n               (axil_own_rst_n),
     .scan_en             (scan_en),
-    .cross_rst_n         (axil_cross_rst_n),
-    .core_in_reset       (~axil_core_rst_n),
+    .cross_clear         (cross_clear),
+    .core_in_reset       (core_in_reset),
+    .regfile_in_reset    (regfile_in_reset),
     .s_axil_awaddr       (s_axil_awaddr),
     .s_axil_awvalid      (s_axil_awvalid),
     .s_axil_awready      (s_axil_awready),
@@ -188,8 +193,8 @@ module sre
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
-    .cross_rst_n         (core_cross_rst_n),
-    .regfile_in_reset    (~core_axil_rst_n),
+    .cross_clear         (cross_clear),
+    .regfile_in_reset    (regfile_in_reset),
     .scale_rotate        (scale_rotate),
     .plane_settings      (plane_settings),
     .request_toggle      (request_toggle),

@@ -8,7 +8,7 @@ module sre_ctrl
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        cross_rst_n,
+  input  logic        cross_clear,
   input  logic        regfile_in_reset,
 
   input  logic [5:0]  scale_rotate,
@@ -90,7 +90,10 @@ module sre_ctrl
   logic       grant;
   logic       refuse;
 
-  assign request_new   = request_toggle ^ request_seen;
+  // Both ends of the crossing clear at clock edges while cross_clear is
+  // asserted, and a toggle is no event meanwhile
+  assign request_new   = (request_toggle ^ request_seen) & !cross_clear;
+
   assign grant_pending = access_busy | (hold_count != 2'd0);
   assign header_accept = header_valid & !next_valid & !regfile_in_reset & !grant_pending;
 
@@ -100,8 +103,8 @@ module sre_ctrl
   assign access_finish = access_busy & (access_write ? (access_step == 2'd0) : (access_step == 2'd2));
 
   // Headers wait 3 cycles from every grant, so a tile sees a granted setting
-  always_ff @(posedge clk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (cross_clear) begin
       request_seen <= 1'b0;
       hold_count   <= 2'd0;
     end else begin
@@ -127,8 +130,8 @@ module sre_ctrl
 
   assign table_grant = grant & request_is_table;
 
-  always_ff @(posedge clk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (cross_clear) begin
       access_busy      <= 1'b0;
       access_write     <= 1'b0;
       access_step      <= 2'd0;
@@ -160,8 +163,8 @@ module sre_ctrl
   end
 
   // Entry and limit index, held to the end of the access
-  always_ff @(posedge clk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (cross_clear) begin
       select_dt0         <= 1'b0;
       select_dt1         <= 1'b0;
       select_ec          <= 1'b0;
@@ -231,8 +234,8 @@ module sre_ctrl
 
   assign answer_now = refuse | (grant & !request_is_table) | access_finish;
 
-  always_ff @(posedge clk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (cross_clear) begin
       answer_toggle  <= 1'b0;
       answer_granted <= 1'b0;
     end else if (answer_now) begin
@@ -247,14 +250,14 @@ module sre_ctrl
 
   sre_pulse_toggle u_decode_error (
     .clk    (clk),
-    .rst_n  (cross_rst_n),
+    .clear  (cross_clear),
     .pulse  (decode_error),
     .toggle (decode_error_toggle)
   );
 
   sre_pulse_toggle u_encode_error (
     .clk    (clk),
-    .rst_n  (cross_rst_n),
+    .clear  (cross_clear),
     .pulse  (encode_error),
     .toggle (encode_error_toggle)
   );
@@ -317,11 +320,16 @@ module sre_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tiles_in_flight <= 4'd0;
-      engine_busy     <= 1'b0;
     end else begin
       tiles_in_flight <= tiles_next;
-      engine_busy     <= tiles_next != 4'd0;
     end
+  end
+
+  // The register file reads the busy flag, so it has no clear pin. During
+  // rst_n every term of tiles_next is cleared, and the flag falls at the
+  // first clk edge.
+  always_ff @(posedge clk) begin
+    engine_busy <= tiles_next != 4'd0;
   end
 
 endmodule

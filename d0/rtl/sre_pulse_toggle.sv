@@ -4,7 +4,7 @@
 
 module sre_pulse_toggle (
   input  logic clk,
-  input  logic rst_n,
+  input  logic clear,
   input  logic pulse,
   output logic toggle
 );
@@ -17,8 +17,8 @@ module sre_pulse_toggle (
 
   // The toggle flips at most every other cycle so that axil_clk sees each
   // flip, and an event in the blocked cycle waits in pending
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (clear) begin
       toggle  <= 1'b0;
       pending <= 1'b0;
       recent  <= 1'b0;

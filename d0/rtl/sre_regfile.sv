@@ -6,8 +6,9 @@ module sre_regfile (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        cross_rst_n,
+  input  logic        cross_clear,
   input  logic        core_in_reset,
+  input  logic        regfile_in_reset,
 
   input  logic [15:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -184,7 +185,7 @@ module sre_regfile (
   logic        settings_write;
   logic [31:0] local_read_value;
 
-  assign answer_event = answer_toggle ^ answer_seen;
+  assign answer_event = (answer_toggle ^ answer_seen) & !cross_clear;
 
   // One transaction at a time, the write first when both are complete
   assign start_write = !waiting & !s_axil_bvalid & !s_axil_rvalid & aw_full & w_full;
@@ -239,14 +240,26 @@ module sre_regfile (
     end
   end
 
-  // Request to the clk domain
+  // Transaction at the clk domain
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting         <= 1'b0;
-      request_write   <= 1'b0;
-      request_address <= '0;
+      waiting <= 1'b0;
     end else begin
       waiting <= (waiting & !write_done & !read_done) | send_request;
+    end
+  end
+
+  // Request to the clk domain and answer flag. They clear at clock edges,
+  // together with the clk end of the crossing.
+  always_ff @(posedge clk) begin
+    if (cross_clear) begin
+      request_toggle  <= 1'b0;
+      request_write   <= 1'b0;
+      request_address <= '0;
+      answer_seen     <= 1'b0;
+    end else begin
+      request_toggle <= request_toggle ^ send_request;
+      answer_seen    <= answer_toggle;
       if (send_request) begin
         request_write   <= start_write;
         request_address <= start_write ? {aw_address, 2'b00} : {ar_address, 2'b00};
@@ -255,16 +268,6 @@ module sre_regfile (
   end
 
   assign request_data = w_data;
-
-  always_ff @(posedge clk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
-      request_toggle <= 1'b0;
-      answer_seen    <= 1'b0;
-    end else begin
-      request_toggle <= request_toggle ^ send_request;
-      answer_seen    <= answer_toggle;
-    end
-  end
 
   // Responses
   always_ff @(posedge clk or negedge rst_n) begin
@@ -309,13 +312,15 @@ module sre_regfile (
   logic [2:0] irq_mask_next;
   logic       decode_seen;
   logic       encode_seen;
+  logic       decode_event;
+  logic       encode_event;
   logic       error_write;
   logic       mask_write;
   logic       saturate_flag;
   logic       saturate_enable;
 
-  always_ff @(posedge clk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (cross_clear) begin
       decode_seen <= 1'b0;
       encode_seen <= 1'b0;
     end else begin
@@ -324,8 +329,13 @@ module sre_regfile (
     end
   end
 
+  // Events are masked while the crossing clears, since its two ends clear
+  // at different edges
+  assign decode_event  = (decode_error_toggle ^ decode_seen) & !cross_clear;
+  assign encode_event  = (encode_error_toggle ^ encode_seen) & !cross_clear;
+
   // Error flags, a set wins over a clear at the same edge
-  assign error_set     = {encode_error_toggle ^ encode_seen, refused, decode_error_toggle ^ decode_seen};
+  assign error_set     = {encode_event, refused, decode_event};
   assign error_write   = write_done & !write_error & write_is_error;
   assign error_clear   = error_write ? w_data[2:0] : 3'b000;
   assign error_next    = (error_flags & ~error_clear) | error_set;
@@ -356,9 +366,10 @@ module sre_regfile (
     end
   end
 
-  // Settings, written when the clk domain grants
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Settings, written when the clk domain grants. The clk domain samples
+  // them, so they clear at clock edges on the level of axil_rst_n.
+  always_ff @(posedge clk) begin
+    if (regfile_in_reset) begin
       scale_rotate   <= 6'd0;
       plane_settings <= 24'd0;
     end else if (settings_write) begin

@@ -970,15 +970,13 @@ module sre_resizer
     .value   ({write_data0, write_data1, write_store0, write_row0, write_store1, write_row1})
   );
 
-  // Saturation flag, held two cycles for the axil_clk side
+  // Saturation flag, held two cycles for the axil_clk side. The register
+  // file samples it, so it has no clear pin, and it empties within two clk
+  // edges of rst_n since write_clipped is cleared.
   logic [1:0] saturated_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      saturated_q <= '0;
-    end else begin
-      saturated_q <= {saturated_q[0], write_clipped};
-    end
+  always_ff @(posedge clk) begin
+    saturated_q <= {saturated_q[0], write_clipped};
   end
 
   (* keep *) logic saturated_net;
