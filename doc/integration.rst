@@ -158,11 +158,14 @@ again.
 6 Resets
 ========
 
-``rst_n`` and ``axil_rst_n`` are active low, asserted asynchronously and
-released through two-stage synchronizers inside the block. Each must stay
-asserted for at least 4 ``clk`` cycles (2 ``axil_clk`` cycles) with both
-clocks running, and both are asserted at power-up. After a release every
-port accepts transfers again within 4 ``clk`` cycles.
+``rst_n`` and ``axil_rst_n`` are active low. Each clears the logic of its
+own domain asynchronously and releases it through a two-stage synchronizer
+inside the block. The other domain and the crossings between the domains
+see each reset through a second two-stage synchronizer on ``clk``, whose
+level asserts and releases at ``clk`` edges, two edges after the port.
+Each reset must stay asserted for at least 4 ``clk`` cycles (2 ``axil_clk``
+cycles) with both clocks running, and both are asserted at power-up. After
+a release every port accepts transfers again within 8 ``clk`` cycles.
 
 The effect of each reset alone is given in the following table.
 

@@ -449,17 +449,31 @@ for at least two ``clk`` cycles.
 10.2 Resets
 -----------
 
-``rst_n`` and ``axil_rst_n`` are active low and asynchronous. Each is
-asserted at once and released through a two-stage synchronizer in each
-domain. The ends of every crossing are cleared while either reset is
-asserted in their domain, so a reset of one domain alone neither loses nor
-invents an event. ``test_mode`` bypasses the synchronizers.
+``rst_n`` and ``axil_rst_n`` are active low and asynchronous. Each clears
+the flops of its own domain at once and releases them through a two-stage
+synchronizer in that domain. The stream ports, the engine and the snapshots
+are cleared at once by ``rst_n``, and the AXI4-Lite handshakes, ``ERROR``,
+``IRQ_MASK`` and ``irq`` by ``axil_rst_n``.
+
+The other domain sees each reset only as a level, taken from the port by two
+``clk`` flops without a clear, which asserts and releases at the second
+``clk`` edge after the port changes. The level of ``rst_n`` is the register
+file's view of the clk domain in reset (``STATUS.CORE_RESET``). The level of
+``axil_rst_n`` holds headers at the input and clears the settings
+(``SCALE_ROT`` and ``PLANEp``). Every flop at either end of a crossing
+between the domains has no clear pin and is cleared at the clock edges at
+which either level is asserted. ``STATUS.BUSY`` has no clear pin either,
+and falls at the first ``clk`` edge of ``rst_n``. The two ends of a
+crossing clear at different edges, so toggle events are masked while
+either level is asserted. A reset of one domain alone therefore neither
+loses nor invents an event. ``test_mode`` bypasses all four synchronizers.
 
 Each reset must stay asserted for at least 4 ``clk`` cycles (2 ``axil_clk``
-cycles). A port accepts no transfer while the logic behind it is in reset,
-and accepts one again within 8 ``clk`` cycles of the release, the two
-synchronizer stages of its slower domain. The effect of
-each reset alone is given in the following table.
+cycles), which keeps its level asserted until both ends of every crossing
+are cleared. A port accepts no transfer while the logic behind it is in
+reset, and accepts one again within 8 ``clk`` cycles of the release, the two
+synchronizer stages of its slower domain. The effect of each reset alone is
+given in the following table.
 
 ==============  ============================================================
 Reset           Clears alone
