@@ -44,8 +44,8 @@
    // ==========================================================================
 @@ -306,19 +307,11 @@
    logic       encode_seen;
-   logic       decode_event;
-   logic       encode_event;
+   (* keep *) logic decode_event;
+   (* keep *) logic encode_event;
 +  logic       error_write;
    logic       mask_write;
    logic       saturate_flag;
@@ -63,7 +63,7 @@
    always_ff @(posedge clk) begin
      if (cross_clear) begin
        decode_seen <= 1'b0;
-@@ -336,7 +329,8 @@
+@@ -338,7 +331,8 @@
  
    // Error flags, a set wins over a clear at the same edge
    assign error_set     = {encode_event, refused, decode_event};
@@ -73,7 +73,7 @@
    assign error_next    = (error_flags & ~error_clear) | error_set;
    assign mask_write    = write_done & !write_error & write_is_mask;
    assign irq_mask_next = mask_write ? w_data[2:0] : irq_mask;
-@@ -353,6 +347,18 @@
+@@ -355,6 +349,18 @@
      end
    end
  

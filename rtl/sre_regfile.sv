@@ -304,8 +304,8 @@ module sre_regfile (
   logic [2:0] irq_mask_next;
   logic       decode_seen;
   logic       encode_seen;
-  logic       decode_event;
-  logic       encode_event;
+  (* keep *) logic decode_event;
+  (* keep *) logic encode_event;
   logic       mask_write;
   logic       saturate_flag;
   logic       saturate_enable;
@@ -330,7 +330,9 @@ module sre_regfile (
   end
 
   // Events are masked while the crossing clears, since its two ends clear
-  // at different edges
+  // at different edges. They are kept as nets, so that synthesis leaves the
+  // write-clear NAND of each error bit one gate ahead of its flop, where
+  // revision B1's ECO finds it.
   assign decode_event  = (decode_error_toggle ^ decode_seen) & !cross_clear;
   assign encode_event  = (encode_error_toggle ^ encode_seen) & !cross_clear;
 
