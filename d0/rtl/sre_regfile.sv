@@ -240,7 +240,7 @@ module sre_regfile (
     end
   end
 
-  // Transaction at the clk domain
+  // Waiting for the clk domain
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= 1'b0;
