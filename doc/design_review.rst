@@ -31,10 +31,12 @@ The findings of the first reading are given in the following table.
 ====  ======================================  ========  ============================================  ========================
 Id    Failing case                            Severity  Fix or reason for none                        Covered by
 ====  ======================================  ========  ============================================  ========================
-R1    A reset of one domain alone, after an   serious   Each reset is synchronized into both          resets
-      odd number of toggles, makes the other            domains and clears both ends of every
-      domain see an event that never                    crossing. A granted access cut by
-      happened.                                         ``rst_n`` completes with SLVERR (10.2).
+R1    A reset of one domain alone, after an   serious   Each reset reaches the other domain as a      resets
+      odd number of toggles, makes the other            level that changes at ``axil_clk`` edges,
+      domain see an event that never                    and both ends of every crossing clear at
+      happened.                                         clock edges with events masked meanwhile.
+                                                        A granted access cut by ``rst_n``
+                                                        completes with SLVERR (10.2).
 
 R2    A table write decided on a stale idle   serious   The clk domain grants at the edge that        access
       flag lands in the first cycles of a               decides header acceptance, and a header

@@ -148,5 +148,8 @@ register. A table read returns the SRAM word or the limit register.
 
 During ``axil_rst_n`` every AXI4-Lite ready and valid output is low. While
 the clk domain is in reset (from the assertion of ``rst_n`` to the end of its
-synchronizer) the stream ports are not ready and not valid, and
-``STATUS.CORE_RESET`` reads 1.
+synchronizer) the stream ports are not ready and not valid.
+``STATUS.CORE_RESET`` reads the register file's level of ``rst_n``, which
+rises two to four ``clk`` edges after the assertion and falls two to four
+``clk`` edges after the release (Cloudberry-SRE Specification, section
+10.2).

@@ -460,8 +460,9 @@ are cleared at once by ``rst_n``, and the AXI4-Lite handshakes, ``ERROR``,
 ``IRQ_MASK`` and ``irq`` by ``axil_rst_n``.
 
 The other domain sees each reset only as a level, taken from the port by two
-``clk`` flops without a clear, which asserts and releases at the second
-``clk`` edge after the port changes. The level of ``rst_n`` is the register
+``clk`` flops without a clear and held in one ``axil_clk`` flop, so it
+asserts and releases at an ``axil_clk`` edge, two to four ``clk`` edges
+after the port changes. The level of ``rst_n`` is the register
 file's view of the clk domain in reset (``STATUS.CORE_RESET``). The level of
 ``axil_rst_n`` holds headers at the input and clears the settings
 (``SCALE_ROT`` and ``PLANEp``). Every flop at either end of a crossing

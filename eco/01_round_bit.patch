@@ -4,7 +4,7 @@
 
 --- a/rtl/sre.sv
 +++ b/rtl/sre.sv
-@@ -413,9 +413,10 @@
+@@ -415,9 +415,10 @@
    // Back end: requantizer, Huffman encoder, packer, output band
    // ==========================================================================
  

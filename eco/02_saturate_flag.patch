@@ -4,7 +4,7 @@
 
 --- a/rtl/sre.sv
 +++ b/rtl/sre.sv
-@@ -110,6 +110,7 @@
+@@ -112,6 +112,7 @@
    logic        engine_busy;
    logic        decode_error_toggle;
    logic        encode_error_toggle;
@@ -12,7 +12,7 @@
  
    sre_regfile u_regfile (
      .clk                 (axil_clk),
-@@ -146,7 +147,8 @@
+@@ -148,7 +149,8 @@
      .answer_data         (answer_data),
      .engine_busy         (engine_busy),
      .decode_error_toggle (decode_error_toggle),
@@ -22,7 +22,7 @@
    );
  
    // ==========================================================================
-@@ -379,7 +381,6 @@
+@@ -381,7 +383,6 @@
    logic [1:0]        coef_qout;
    logic [7:0]        coef_width;
    logic [7:0]        coef_height;

@@ -25,6 +25,7 @@ step() {
 b0_checks() {
   step model     python3 model/check_model.py
   step reset_x   python3 scripts/reset_x_check.py
+  step resets    python3 scripts/reset_sampling.py --design design.json design_b1.json design_c0.json design_d0.json
   step signoff   signoff run signoff/sre.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci
   step flow      make ci-flow THREADS="$threads"
   step early     signoff run signoff/sre.toml --early build/flow/global_place/sre.odb -j "$threads"
@@ -63,8 +64,8 @@ logs_all="$logs/b1.log $logs/b0.log $logs/c0.log $logs/d0.log"
 cat $logs_all
 passed=$(cat $logs_all | grep -c '^=== [a-z0-9_]*: passed$')
 failed=$(cat $logs_all | grep -c '^=== [a-z0-9_]*: FAILED$')
-if [ "$((passed + failed))" -ne 12 ]; then
-  echo "run_ci.sh: $((passed + failed)) of 12 checks reported"
+if [ "$((passed + failed))" -ne 13 ]; then
+  echo "run_ci.sh: $((passed + failed)) of 13 checks reported"
   failed=$((failed + 1))
 fi
 echo "$passed passed, $failed failed in $(( $(date +%s) - start )) s"

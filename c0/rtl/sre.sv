@@ -73,9 +73,10 @@ module sre
     .sync_rst_n  (axil_own_rst_n)
   );
 
-  // Levels seen by the other domain, asserted and released at clk edges
+  // Levels seen by the other domain, asserted and released at axil_clk edges
   sre_reset_level u_core_level (
     .clk         (clk),
+    .axil_clk    (axil_clk),
     .async_rst_n (rst_n),
     .test_mode   (test_mode),
     .level_rst_n (core_level_rst_n)
@@ -83,6 +84,7 @@ module sre
 
   sre_reset_level u_axil_level (
     .clk         (clk),
+    .axil_clk    (axil_clk),
     .async_rst_n (axil_rst_n),
     .test_mode   (test_mode),
     .level_rst_n (axil_level_rst_n)
