@@ -50,6 +50,11 @@ repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_design.rpt
+
+# Timing repair starts its incremental session from a full route. Started
+# right after the first session, the router's edge usage underflowed in it
+# on a B0 netlist with the reset levels (GRT-0229, usage 65535).
+global_route -congestion_iterations 100 -congestion_report_file $out/congestion_rerouted.rpt
 estimate_parasitics -global_routing
 
 global_route -start_incremental
