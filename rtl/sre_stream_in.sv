@@ -386,13 +386,15 @@ module sre_stream_in (
   assign parse_to_next    = parse_slot != current_slot && next_claimed;
   assign parse_drop       = !parse_to_current && !parse_to_next;
 
-  // Words of the finished packet are dropped at the release edge
+  // Words of the finished packet are dropped at the release edge. The
+  // decoder can take a word of the next packet at that edge as well, so the
+  // word must leave then, or it is taken twice.
   always_comb begin
     queue_push = 1'b0;
     parse_done = 1'b0;
     if (parse_valid) begin
       if (release_seen || switch_seen) begin
-        parse_done = parse_slot == current_slot;
+        parse_done = parse_slot == current_slot || next_word_take;
       end else if (parse_to_current) begin
         queue_push = queue_count != 2'(QUEUE_DEPTH);
         parse_done = queue_push;
