@@ -390,11 +390,19 @@ A symbol whose length is 0 is emitted as no bits and sets
 With ``m_axis_tready`` high, at scale 1 on both axes and any rotation, the
 engine returns one output block every 64 cycles for input blocks of up to 32
 coded symbols, with no gap at tile boundaries. The decoder retires one
-symbol every two cycles. Its bit buffer holds at least 43 bits, so a 27-bit
-symbol followed by a 16-bit code never waits for a refill. The stream input
-prefetches the next header and first bits, so the decoder moves to the next
-tile without an idle cycle. The
-back end emits one coefficient a cycle and the encoder one symbol a cycle.
+symbol every two cycles. Its bit buffer of 76 bits takes a queued word in
+either cycle of a symbol whenever the word fits, and it holds at least 43
+bits whenever a symbol is decoded, so a 27-bit symbol followed by a 16-bit
+code never waits for a refill. This holds because every word but a
+packet's last carries at least two bytes after unstuffing, so two words
+bring more than the 27 bits that a symbol can use, and a word is turned
+away only while the buffer holds more than 44 bits. The stream input
+prefetches the next header and at least 43 bits, and it queues the packet's
+next word at the switch, so the decoder moves to the next tile without an
+idle cycle. A coefficient in the group of eight rows that the fill writer is
+clearing is written as a full row, with zeros in the other lanes, so the
+first block of a tile never waits for the clear of its bank. The back end
+emits one coefficient a cycle and the encoder one symbol a cycle.
 The encoder takes two zeros in one cycle where it has to catch up after a
 ZRL, so ZRLs cost no cycle.
 
