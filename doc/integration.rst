@@ -162,8 +162,8 @@ again.
 own domain asynchronously and releases it through a two-stage synchronizer
 inside the block. The other domain and the crossings between the domains
 see each reset through a second two-stage synchronizer on ``clk``, whose
-level is held in an ``axil_clk`` flop and changes two to four ``clk`` edges
-after the port.
+level is held in an ``axil_clk`` flop and changes at the third to fifth
+``clk`` edge after the port.
 Each reset must stay asserted for at least 4 ``clk`` cycles (2 ``axil_clk``
 cycles) with both clocks running, and both are asserted at power-up. After
 a release every port accepts transfers again within 8 ``clk`` cycles.

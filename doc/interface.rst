@@ -150,6 +150,6 @@ During ``axil_rst_n`` every AXI4-Lite ready and valid output is low. While
 the clk domain is in reset (from the assertion of ``rst_n`` to the end of its
 synchronizer) the stream ports are not ready and not valid.
 ``STATUS.CORE_RESET`` reads the register file's level of ``rst_n``, which
-rises two to four ``clk`` edges after the assertion and falls two to four
-``clk`` edges after the release (Cloudberry-SRE Specification, section
+rises at the third to fifth ``clk`` edge after the assertion and falls at
+the third to fifth ``clk`` edge after the release (Cloudberry-SRE Specification, section
 10.2).

@@ -469,8 +469,10 @@ are cleared at once by ``rst_n``, and the AXI4-Lite handshakes, ``ERROR``,
 
 The other domain sees each reset only as a level, taken from the port by two
 ``clk`` flops without a clear and held in one ``axil_clk`` flop, so it
-asserts and releases at an ``axil_clk`` edge, two to four ``clk`` edges
-after the port changes. The level of ``rst_n`` is the register
+asserts and releases at an ``axil_clk`` edge, the third to fifth ``clk``
+edge after the port changes. Once ``rst_n`` is asserted the clk domain
+sends no answer, so every access still open is answered SLVERR when the
+register file sees the level. The level of ``rst_n`` is the register
 file's view of the clk domain in reset (``STATUS.CORE_RESET``). The level of
 ``axil_rst_n`` holds headers at the input and clears the settings
 (``SCALE_ROT`` and ``PLANEp``). Every flop at either end of a crossing

@@ -234,11 +234,14 @@ module sre_ctrl
 
   assign answer_now = refuse | (grant & !request_is_table) | access_finish;
 
+  // No answer leaves once rst_n is asserted. The register file sees that
+  // reset only as its level, some edges later, and then answers every open
+  // access SLVERR, so nothing granted in between is reported as done.
   always_ff @(posedge clk) begin
     if (cross_clear) begin
       answer_toggle  <= 1'b0;
       answer_granted <= 1'b0;
-    end else if (answer_now) begin
+    end else if (answer_now && rst_n) begin
       answer_toggle  <= ~answer_toggle;
       answer_granted <= !refuse;
     end
