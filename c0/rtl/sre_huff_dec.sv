@@ -314,8 +314,10 @@ module sre_huff_dec
   logic [6:0]       count_after_refill;
   logic             ended_after_refill;
 
+  // A word is taken in either cycle of a symbol. In cycle B it lands behind
+  // the unshifted bits and moves with them in the shift that follows.
   assign refill_count       = {1'b0, current_word_bytes, 3'b000};
-  assign refill             = state != IDLE && !go && !switch_pending && current_word_valid
+  assign refill             = state != IDLE && !switch_pending && current_word_valid
                               && !bits_ended && bit_count + refill_count <= 7'(WIDTH);
   assign refill_bits        = {current_word_data, {(WIDTH-32){1'b0}}} >> bit_count;
   assign current_word_take  = refill;
@@ -355,11 +357,11 @@ module sre_huff_dec
         bits <= aligned_bits | (refill ? refill_bits : '0);
       end
       if (go) begin
-        bit_count <= bit_count - {2'b00, consume};
-      end else if (refill) begin
-        bit_count  <= count_after_refill;
-        bits_ended <= ended_after_refill;
+        bit_count <= count_after_refill - {2'b00, consume};
+      end else begin
+        bit_count <= count_after_refill;
       end
+      bits_ended <= ended_after_refill;
     end
   end
 
