@@ -51,20 +51,20 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_design.rpt
 
-# Timing repair starts its incremental session from a full route. Started
-# right after the first session, the router's edge usage underflowed in it
-# on a B0 netlist with the reset levels (GRT-0229, usage 65535).
+# Timing repair runs on a full route and is routed again in full after it.
+# In an incremental session the router's edge usage underflowed on a B0
+# netlist with the reset levels (GRT-0229, usage 65535), also when the
+# session started from a full route.
 global_route -congestion_iterations 100 -congestion_report_file $out/congestion_rerouted.rpt
 estimate_parasitics -global_routing
 
-global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 # A hold margin of 0.05 ns left four macro data inputs 0.02 to 0.04 ns
 # short at sign-off (f04, f05)
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+global_route -congestion_iterations 100 -congestion_report_file $out/congestion_repair.rpt
 
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
