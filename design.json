@@ -78,7 +78,8 @@
       "+test=malformed",
       "+test=races",
       "+test=resets",
-      "+test=slots"
+      "+test=slots",
+      "+test=pauses"
     ]
   },
   "spec": "doc/spec.rst",
