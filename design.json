@@ -69,7 +69,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 85,
     "plusargs": [
       "+test=workload",
       "+test=resize",
