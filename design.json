@@ -70,7 +70,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 85,
     "plusargs": [
       "+test=workload",
       "+test=resize",
@@ -79,7 +79,8 @@
       "+test=malformed",
       "+test=races",
       "+test=resets",
-      "+test=slots"
+      "+test=slots",
+      "+test=pauses"
     ]
   },
   "spec": "doc/spec.rst",
