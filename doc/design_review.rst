@@ -321,3 +321,41 @@ E8    The loop's wire length came from        minor     The pending row gives th
 E9    The rule for taking the floorplan to    minor     Withdrawn with the floorplan.                 none needed
       GDS was not measurable.
 ====  ======================================  ========  ============================================  ========================
+
+8 Reset Crossings
+=================
+
+The reset structure of section 10.2 of the specification was changed so
+that each reset reaches the other domain and the crossings only as a level
+that changes at clock edges. The change was read against the specification,
+the interface and the RTL by one reader who had no part in it, who worked
+each reset alone through the RTL cycle by cycle at header acceptances,
+waiting and granted accesses, toggle events in both directions, releases
+and overlapping resets, in throwaway simulations. The findings are given
+in the following table.
+
+====  ======================================  ========  ============================================  ========================
+Id    Failing case                            Severity  Fix or reason for none                        Covered by
+====  ======================================  ========  ============================================  ========================
+F1    After ``rst_n``, the clk side grants    serious   The control unit sends no answer while        resets
+      and answers for up to four clk edges              ``rst_n`` is asserted, so every access
+      until the register file sees the                  still open is answered SLVERR when the
+      level, so a cut SCALE_ROT write is                register file sees the level (10.2).
+      answered OKAY and changes the
+      register.
+
+F2    A reset asserted inside the few         serious   None yet. A fix must keep either side from    listed open (README)
+      hundred picoseconds around an edge                acting on a request or answer launched
+      that sends a request (or an answer)               after the reset began, for example by
+      can give the request toggle and its               acting on each event only once the level
+      address or data different values, and             covers it, which lengthens every access and
+      the other side acts on it one edge                the 3-cycle hold of section 9. A
+      later, before the level clears it. A              zero-delay simulation cannot show the case.
+      table write can then land in another
+      entry.
+
+F3    The documents gave the level's change   minor     The documents give the third to fifth clk     none needed
+      at two to four clk edges after the                edge after the port.
+      port, and it comes at the third to
+      fifth.
+====  ======================================  ========  ============================================  ========================
