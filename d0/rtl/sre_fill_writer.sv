@@ -116,20 +116,32 @@ module sre_fill_writer (
   logic        settle;
   logic        head_written;
   logic [9:0]  clear_row;
+  logic [7:0]  rows_ahead;
   logic        clears_done;
   logic        row_cleared;
+  logic        row_in_reach;
+  logic        row_ahead;
+  logic        clear_skip;
   logic        do_start;
   logic        do_coef;
+  logic        do_row;
   logic        do_clear;
   logic        do_done;
   logic        do_abort;
 
-  assign clears_done = clear_row[9];
-  assign row_cleared = clear_row > {1'b0, head_row};
+  // Rows of the group being cleared that a coefficient has already written
+  // in full are marked, and the clear passes them without a write
+  assign clears_done  = clear_row[9];
+  assign row_cleared  = clear_row > {1'b0, head_row};
+  assign row_in_reach = head_row[8:3] == clear_row[8:3] && !(fill_upper_hold && head_row[8]);
+  assign row_ahead    = rows_ahead[head_row[2:0]];
+  assign clear_skip   = opened && !clears_done && rows_ahead[clear_row[2:0]];
 
-  // A coefficient waits until its row has been cleared. The drain side pauses
-  // the writer while it needs the bank's port, and keeps the upper half
-  // uncleared while blocks of the last tile are held there.
+  // A coefficient in the group being cleared does not wait for its row. If
+  // the row is not cleared yet, the coefficient is written with zeros in the
+  // other lanes, which clears the row as well. Further ahead it waits. The
+  // drain side pauses the writer while it needs the bank's port, and keeps
+  // the upper half uncleared while blocks of the last tile are held there.
   always_comb begin
     do_start = 1'b0;
     do_coef  = 1'b0;
@@ -143,7 +155,7 @@ module sre_fill_writer (
         do_abort = 1'b1;
         pop      = 1'b1;
       end else if (head_coef && !head_written) begin
-        do_coef = row_cleared && !fill_hold;
+        do_coef = (row_cleared || row_in_reach) && !fill_hold;
         pop     = do_coef && !head_last;
       end else if (head_last) begin
         do_done = clears_done;
@@ -152,7 +164,8 @@ module sre_fill_writer (
         pop = 1'b1;
       end
     end
-    do_clear = opened && !clears_done && !do_coef && !do_done && !do_abort && !fill_hold
+    do_row   = do_coef && !row_cleared && !row_ahead;
+    do_clear = opened && !clears_done && !clear_skip && !do_coef && !do_done && !do_abort && !fill_hold
             && !(fill_upper_hold && clear_row[8]);
   end
 
@@ -162,14 +175,25 @@ module sre_fill_writer (
       settle       <= 1'b0;
       head_written <= 1'b0;
       clear_row    <= '0;
+      rows_ahead   <= '0;
     end else begin
       if (do_start) begin
         opened    <= 1'b1;
         clear_row <= '0;
       end else if (do_done || do_abort) begin
         opened <= 1'b0;
-      end else if (do_clear) begin
+      end else if (do_clear || clear_skip) begin
         clear_row <= clear_row + 10'd1;
+      end
+      if (do_start) begin
+        rows_ahead <= '0;
+      end else begin
+        if (clear_skip) begin
+          rows_ahead[clear_row[2:0]] <= 1'b0;
+        end
+        if (do_row) begin
+          rows_ahead[head_row[2:0]] <= 1'b1;
+        end
       end
       settle <= do_done || do_abort;
       if (pop) begin
@@ -214,14 +238,15 @@ module sre_fill_writer (
       fill_address <= do_coef ? head_row : clear_row[8:0];
       fill_value   <= do_coef ? {{4{head_value[11]}}, head_value} : 16'd0;
       fill_lane    <= do_coef ? head_lane : 3'd0;
-      fill_clear   <= !do_coef;
+      fill_clear   <= !do_coef || do_row;
     end
   end
 
-  // The mask picks the lane, so every lane carries the value
+  // Only the coefficient's lane carries its value, so that a full-row
+  // write clears the other lanes
   always_comb begin
     for (int u = 0; u < 8; u++) begin
-      fill_data[16*u +: 16] = fill_value;
+      fill_data[16*u +: 16] = fill_lane == 3'(u) ? fill_value : 16'd0;
       fill_mask[16*u +: 16] = {16{fill_clear || fill_lane == 3'(u)}};
     end
   end

@@ -309,9 +309,11 @@ module sre_huff_dec
 
   // The buffer registers take a switch first, so they use the refill
   // condition without switch_pending, which keeps that flag's fan-out off
-  // the refill path
+  // the refill path. A word is taken in either cycle of a symbol. In cycle
+  // B it lands behind the unshifted bits and moves with them in the shift
+  // that follows.
   assign refill_count       = {1'b0, current_word_bytes, 3'b000};
-  assign refill_ready       = state != IDLE && !go && current_word_valid
+  assign refill_ready       = state != IDLE && current_word_valid
                               && !bits_ended && bit_count + refill_count <= 7'(WIDTH);
   assign refill             = refill_ready && !switch_pending;
   assign refill_bits        = {current_word_data, {(WIDTH-32){1'b0}}} >> bit_count;
@@ -352,11 +354,11 @@ module sre_huff_dec
         bits <= aligned_bits | (refill_ready ? refill_bits : '0);
       end
       if (go) begin
-        bit_count <= bit_count - {2'b00, consume};
-      end else if (refill_ready) begin
-        bit_count  <= count_after_refill;
-        bits_ended <= ended_after_refill;
+        bit_count <= count_after_refill - {2'b00, consume};
+      end else begin
+        bit_count <= count_after_refill;
       end
+      bits_ended <= ended_after_refill;
     end
   end
 

@@ -397,13 +397,20 @@ module sre_stream_in (
   assign parse_to_next    = parse_slot != current_slot && next_claimed;
   assign parse_drop       = !parse_to_current && !parse_to_next;
 
-  // Words of the finished packet are dropped at the release edge
+  // Words of the finished packet are dropped at the release edge. The
+  // decoder can take a word of the next packet at that edge as well, so the
+  // word must leave then, or it is taken twice. At the switch edge the next
+  // packet's word goes into the emptied queue, so that the decoder can take
+  // it in the new tile's first symbol.
   always_comb begin
     queue_push = 1'b0;
     parse_done = 1'b0;
     if (parse_valid) begin
-      if (release_seen || switch_seen) begin
-        parse_done = parse_slot == current_slot;
+      if (switch_seen && parse_to_next) begin
+        queue_push = 1'b1;
+        parse_done = 1'b1;
+      end else if (release_seen || switch_seen) begin
+        parse_done = parse_slot == current_slot || next_word_take;
       end else if (parse_to_current) begin
         queue_push = queue_count != 2'(QUEUE_DEPTH);
         parse_done = queue_push;
@@ -450,17 +457,19 @@ module sre_stream_in (
   // Current packet queue
   // ==========================================================================
 
-  logic queue_pop;
-  logic queue_flush;
+  logic       queue_pop;
+  logic       queue_flush;
+  logic [1:0] queue_tail;
 
   assign queue_flush = release_seen || switch_seen;
   assign queue_pop   = current_word_take;
+  assign queue_tail  = queue_flush ? 2'd0 : queue_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
     end else if (queue_flush) begin
-      queue_count <= '0;
+      queue_count <= 2'(queue_push);
     end else begin
       queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
     end
@@ -484,7 +493,7 @@ module sre_stream_in (
         end else if (i < QUEUE_DEPTH - 1) begin
           queue_entry[i] <= queue_entry[i+1];
         end
-      end else if (queue_push && 2'(i) == queue_count) begin
+      end else if (queue_push && 2'(i) == queue_tail) begin
         queue_entry[i] <= {parse_end, parse_bytes, parse_data};
       end
     end
