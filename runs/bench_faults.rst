@@ -93,3 +93,97 @@ modules and 19 of 20 in control logic. Its survivor is the ``wait_valid``
 mutant of ``sre_dequant.sv:231`` given in the mutant record. Gate-level
 simulation was not run with this bench, and neither were the C0 and D0
 benches.
+
+Accesses Cut by rst_n
+=====================
+
+The resets run took an OKAY from an access cut by ``rst_n`` wherever the
+new value read back, so it passed on the RTL of commit 913546a, whose clk
+side granted and answered for up to four clk edges after ``rst_n`` until
+commit 180f9f6. The run now decides from the ports, at the moment ``rst_n``
+is asserted, whether the response of the access has been given. An access
+answered before keeps its OKAY. Every other access must get exactly one
+response, SLVERR with ``ERROR.REFUSED`` set, and a cut ``SCALE_ROT`` or
+``PLANE2`` write must leave the register as it was (Cloudberry-SRE
+Interface, section 3). The ``rst_n`` sweeps also meet a ``PLANE2`` write and
+a DT0 write and read now (Cloudberry-SRE Testbench, Resets).
+
+The bench also failed on the present RTL before this change, because the
+``axil_rst_n`` sweep at a header saw no tile with the reset settings at
+phase 0. Since commit 9306f56 the level that holds headers is held in an
+``axil_clk`` flop and changes one or two clk edges later than before, so a
+header pushed at an ``axil_clk`` edge is accepted first at every offset from
+0 to 7. That sweep now starts 2 clk cycles before the push and reports 2
+tiles with the reset settings and 6 with their snapshot at phase 0, and 3
+and 5 at phase 1. Its number of offsets is unchanged.
+
+The runs were made with Verilator 5.046 on the RTL of commit 913546a, built
+from its own archive for B0, and on the present RTL of B0 and B1. The
+resets run gave the results in the following table.
+
+===================  ========================  ========================  ========================
+Bench                B0, commit 913546a        B0, present RTL           B1, present RTL
+===================  ========================  ========================  ========================
+before this change   FAIL, 1 check             FAIL, 1 check             FAIL, 1 check
+after this change    FAIL, 56 checks           FAIL, 22 checks           FAIL, 22 checks
+===================  ========================  ========================  ========================
+
+The check that failed before is the header sweep above. The 56 checks on
+commit 913546a were counted with ``+fail_limit=1000``, since the run stops
+after 40 by default. The other runs of the bench pass on both RTLs. The
+offsets at which the rst_n sweeps fail are given in the following table,
+counted in clk cycles from the ``axil_clk`` edge at which the access starts,
+with ``rst_n`` asserted a fifth of a cycle (1.67 ns) after the clk edge.
+
+=================================  ==============  ======================  ==============
+Access                             Response at     Commit 913546a          Present RTL
+=================================  ==============  ======================  ==============
+``SCALE_ROT`` or ``PLANE2`` write  edge 6          offsets 2 to 5          offset 5
+QT or DT0 write                    edge 8          offsets 4 to 7          offsets 6, 7
+QT or DT0 read                     edge 10         offsets 6 to 9          offsets 8, 9
+=================================  ==============  ======================  ==============
+
+The offsets that remain on the present RTL are those at which the control
+unit has sent its answer at the clk edge before the assertion (edge 5, 6 or
+8). The register file takes that answer at the next ``axil_clk`` edge, since
+its level of ``rst_n`` is not yet asserted, and answers OKAY after ``rst_n``
+at the port. A settings write then changes the register. The run reports:
+
+::
+
+   SCALE_ROT write with rst_n at offset 5, open at rst_n: answered OKAY, expected SLVERR
+   SCALE_ROT write with rst_n at offset 5, open at rst_n: ERROR.REFUSED not set (ERROR 00000000)
+   SCALE_ROT write with rst_n at offset 5, open at rst_n: register reads 00000010, expected 00000000 as before
+   QT read with rst_n at offset 8, open at rst_n: answered OKAY, expected SLVERR
+   SCALE_ROT write with rst_n at offsets 0 to 15: 10 answered before, 4 open, 2 accepted during the reset
+
+The Cloudberry-SRE Specification, section 10.2, holds at these offsets, as
+no answer leaves the clk domain once ``rst_n`` is asserted. The Interface,
+section 3, asks for SLVERR from a granted access cut before it completes,
+and the bench takes the response at the port as its completion. These
+offsets stay in the run as misses until the register file drops an answer
+that arrives after ``rst_n`` is asserted, or the Interface lets such an
+access keep its OKAY. The RTL and the documents are not changed here.
+
+Each new check was seen to fail once. The SLVERR, ``ERROR.REFUSED`` and
+unchanged-register checks fail on commit 913546a. The check of exactly one
+response failed on a register file altered to answer a cut write twice
+(``2 responses, expected exactly one``). The check that an access answered
+before ``rst_n`` keeps its OKAY failed on one altered to refuse a
+``SCALE_ROT`` write of bit 4. The check that each sweep sees both cases
+failed with the sweeps cut to offsets 0 to 3 (``the sweep did not cross the
+response (0 answered before rst_n, 2 open)``). The altered copies were built
+outside the repository and are not kept.
+
+``signoff run signoff/sre.toml --only design,bench`` passed design and
+failed bench in the resets run alone, with 22 failed checks, as did
+``signoff run signoff/sre_b1.toml --only design,bench`` after ``make
+b1_rtl``. Before this change the same B0 run failed in resets alone with the
+header sweep. The B1 bench before this change was run for resets alone,
+outside sign-off. Coverage, mutants and gate-level simulation were not run.
+
+The resets run now takes 340347 clk cycles, 4840 more than before. In the
+sign-off bench check on B0, with the machine shared, it took 7.4 s against
+8.0 s before, and all runs took 86 s against 91 s, so the difference is
+within the spread of a shared machine. On B1 the runs took 64 s, the resets
+run 4.3 s.
