@@ -146,6 +146,12 @@ are each performed, since every event toward the clk domain is a toggle.
 A read of ``SCALE_ROT`` or ``PLANEp`` needs no grant and returns the
 register. A table read returns the SRAM word or the limit register.
 
+An access that the clk domain answered before ``rst_n`` was asserted keeps
+its outcome, and a settings write answered OKAY then takes effect. Its
+response reaches the ports at the latest at the second ``clk`` edge after
+the assertion. Every other access that is open at the assertion is answered
+SLVERR with ``REFUSED`` set.
+
 During ``axil_rst_n`` every AXI4-Lite ready and valid output is low. While
 the clk domain is in reset (from the assertion of ``rst_n`` to the end of its
 synchronizer) the stream ports are not ready and not valid.
