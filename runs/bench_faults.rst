@@ -187,3 +187,55 @@ sign-off bench check on B0, with the machine shared, it took 7.4 s against
 8.0 s before, and all runs took 86 s against 91 s, so the difference is
 within the spread of a shared machine. On B1 the runs took 64 s, the resets
 run 4.3 s.
+
+Responses at the Assertion of rst_n
+===================================
+
+The Cloudberry-SRE Interface, section 3, now states that an access which the
+clk domain answered before ``rst_n`` was asserted keeps its outcome, with its
+response at the ports by the second clk edge after the assertion. The
+resets run took the ports at the assertion as the limit instead, so it
+failed on the present RTL at the offsets given in the section above. It now
+decides from the clk edge at which the response appears. A response given
+before the assertion must be OKAY. One that appears at the first or second
+clk edge after it may be OKAY, and a write must then show its new value, or
+SLVERR. Every later one must be SLVERR with ``ERROR.REFUSED`` set, and a
+``SCALE_ROT`` or ``PLANE2`` write must leave the register unchanged. The
+resets run gave the results in the following table, with
+``+fail_limit=1000`` on commit 913546a.
+
+===================  ========================  ========================  ========================
+Bench                B0, commit 913546a        B0, present RTL           B1, present RTL
+===================  ========================  ========================  ========================
+before this change   FAIL, 56 checks           FAIL, 22 checks           FAIL, 22 checks
+after this change    FAIL, 12 checks           PASS                      PASS
+===================  ========================  ========================  ========================
+
+On commit 913546a the 12 checks are the late OKAY responses at offsets 2
+and 3 of each settings write, 4 and 5 of each table write and 6 and 7 of
+each table read, which appear at the third or fourth clk edge after the
+assertion. The present RTL answers OKAY at the first or second edge at the
+offsets that failed before, and the sweeps report:
+
+::
+
+   SCALE_ROT write with rst_n at offset 3, open at rst_n, response at clk edge 3 of rst_n: answered OKAY, expected SLVERR
+   SCALE_ROT write with rst_n at offsets 0 to 15: 10 answered before, 1 at the first two clk edges (1 OKAY), 3 later, 2 accepted during the reset
+   QT read with rst_n at offsets 0 to 15: 6 answered before, 2 at the first two clk edges (2 OKAY), 6 later, 2 accepted during the reset
+
+The first line is from commit 913546a and the others from the present B0.
+Each check of the new window was seen to fail on a copy of the register
+file altered outside the repository. An OKAY at the first two edges whose
+settings write did not take effect gave ``read 0010 returned 00000000,
+expected 00000010``. A SLVERR at those edges that still wrote the register
+and left ``ERROR.REFUSED`` clear gave ``register reads 00000010, expected
+00000000 as before`` and ``ERROR.REFUSED not set``. A response code of 1
+there gave ``answered response 1, expected OKAY or SLVERR``. With the
+sweeps cut to offsets 0 to 3, every sweep failed with ``the sweep did not
+cross the response (0 answered by the second clk edge, 2 later)``.
+
+The runs were made with Verilator 5.046, outside sign-off, and the C0 and
+D0 benches were not run for this change. The resets run takes 340395 clk
+cycles, 48 more than before, since the table writes answered OKAY at the
+first two edges are now read back. The RTL and the documents are not
+changed here.
