@@ -239,3 +239,23 @@ D0 benches were not run for this change. The resets run takes 340395 clk
 cycles, 48 more than before, since the table writes answered OKAY at the
 first two edges are now read back. The RTL and the documents are not
 changed here.
+
+The ``axil_rst_n`` sweep at a header now runs from 6 clk cycles before the
+push to 5 after, 12 offsets in place of 8. The failure of that sweep on D0
+with offsets 0 to 7 (``the sweep did not cross the header's acceptance``)
+did not occur on the bench of the branch base, whose sweep already started
+2 cycles before the push: there the D0 resets run failed only in the 22
+cut-access checks above, with 2 tiles with reset settings and 6 with their
+snapshot at phase 0. Those 2 offsets were all the margin on that side. The
+widened sweep gave the same result on B0, B1, C0 and D0:
+
+::
+
+   axil_rst_n at a header, phase 0: 6 with reset settings, 6 with their snapshot over offsets -6 to 5
+   axil_rst_n at a header, phase 1: 7 with reset settings, 5 with their snapshot over offsets -6 to 5
+
+The outcome changes between offsets -1 and 0 at phase 0 and between 0 and
+1 at phase 1, so offsets 0 to 7 would have seen no tile with reset settings
+at phase 0 on any revision. The resets run passed on all four, with D0 run
+at its clk period of 8.0 ns, and takes 380903 clk cycles, 40508 more than
+before.
