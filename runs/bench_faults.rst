@@ -259,3 +259,54 @@ The outcome changes between offsets -1 and 0 at phase 0 and between 0 and
 at phase 0 on any revision. The resets run passed on all four, with D0 run
 at its clk period of 8.0 ns, and takes 380903 clk cycles, 40508 more than
 before.
+
+Held Pairs at a Sustained Rate
+==============================
+
+The scales run times the middle of three rated tiles, and at the held pairs
+that tile takes exactly 4096 cycles. In longer streams the same tiles fall
+behind by 20 to 22 cycles a tile on average. The new held run sends 13 rated
+tiles back to back at each held pair, with ``m_axis_tready`` high, checks
+every output word, and times the 11 tiles from the second output header to
+the last over their 704 counted blocks against 64 cycles a counted block, in
+integers. It prints its figures in lines of their own, not as ``FIGURE``
+lines. The run gave the results in the following table on the present RTL of
+every level, the same on each.
+
+=====================  ==============  =========================  ==========
+Held pair              Cycles          Cycles per counted block   Result
+=====================  ==============  =========================  ==========
+2 x 1/2 at 90          45300           64.3466                    FAIL
+2 x 1/2 at 270         45300           64.3466                    FAIL
+1/2 x 2 at 0           45279           64.3168                    FAIL
+1/2 x 2 at 180         45279           64.3168                    FAIL
+=====================  ==============  =========================  ==========
+
+In each group a tile takes 4096 to 4130 cycles from header to header, and
+every output word is exact. The run stays in the bench as a known miss of
+the Cloudberry-SRE Specification, sections 5.4 and 8, and fails until the
+RTL is mended. It was not added to the list of open items here.
+
+The held run was also made with ``+scale_rot`` at each of the other 32
+settings of the rated case, outside sign-off. Every one of them took exactly
+64.0000 cycles a counted block over 13 tiles, and scale 1 on both axes gave
+4096 cycles for every tile at 0, 90, 180 and 270 degrees, so the sustained
+rate is missed at the four held pairs alone.
+
+``signoff run --only design,bench`` on ``sre.toml``, ``sre_b1.toml``,
+``sre_c0.toml`` and ``sre_d0.toml``, after ``make b1_rtl``, passed design
+and failed bench in the held run alone, with the resets run passing on all
+four. The held run takes 247457 clk cycles. The following table gives its
+wall time and that of all runs in the sign-off bench check, with the
+machine shared.
+
+============  ==========  ==========  ==========  ==========
+Run           B0          B1          C0          D0
+============  ==========  ==========  ==========  ==========
+held          4.0 s       3.4 s       3.8 s       6.2 s
+resets        6.0 s       4.8 s       5.3 s       8.7 s
+all runs      56 s        51 s        64 s        94 s
+============  ==========  ==========  ==========  ==========
+
+B0 now has 10 runs and B1, C0 and D0 have 11. Coverage, mutants and
+gate-level simulation were not run.
