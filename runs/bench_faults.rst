@@ -187,3 +187,126 @@ sign-off bench check on B0, with the machine shared, it took 7.4 s against
 8.0 s before, and all runs took 86 s against 91 s, so the difference is
 within the spread of a shared machine. On B1 the runs took 64 s, the resets
 run 4.3 s.
+
+Responses at the Assertion of rst_n
+===================================
+
+The Cloudberry-SRE Interface, section 3, now states that an access which the
+clk domain answered before ``rst_n`` was asserted keeps its outcome, with its
+response at the ports by the second clk edge after the assertion. The
+resets run took the ports at the assertion as the limit instead, so it
+failed on the present RTL at the offsets given in the section above. It now
+decides from the clk edge at which the response appears. A response given
+before the assertion must be OKAY. One that appears at the first or second
+clk edge after it may be OKAY, and a write must then show its new value, or
+SLVERR. Every later one must be SLVERR with ``ERROR.REFUSED`` set, and a
+``SCALE_ROT`` or ``PLANE2`` write must leave the register unchanged. The
+resets run gave the results in the following table, with
+``+fail_limit=1000`` on commit 913546a.
+
+===================  ========================  ========================  ========================
+Bench                B0, commit 913546a        B0, present RTL           B1, present RTL
+===================  ========================  ========================  ========================
+before this change   FAIL, 56 checks           FAIL, 22 checks           FAIL, 22 checks
+after this change    FAIL, 12 checks           PASS                      PASS
+===================  ========================  ========================  ========================
+
+On commit 913546a the 12 checks are the late OKAY responses at offsets 2
+and 3 of each settings write, 4 and 5 of each table write and 6 and 7 of
+each table read, which appear at the third or fourth clk edge after the
+assertion. The present RTL answers OKAY at the first or second edge at the
+offsets that failed before, and the sweeps report:
+
+::
+
+   SCALE_ROT write with rst_n at offset 3, open at rst_n, response at clk edge 3 of rst_n: answered OKAY, expected SLVERR
+   SCALE_ROT write with rst_n at offsets 0 to 15: 10 answered before, 1 at the first two clk edges (1 OKAY), 3 later, 2 accepted during the reset
+   QT read with rst_n at offsets 0 to 15: 6 answered before, 2 at the first two clk edges (2 OKAY), 6 later, 2 accepted during the reset
+
+The first line is from commit 913546a and the others from the present B0.
+Each check of the new window was seen to fail on a copy of the register
+file altered outside the repository. An OKAY at the first two edges whose
+settings write did not take effect gave ``read 0010 returned 00000000,
+expected 00000010``. A SLVERR at those edges that still wrote the register
+and left ``ERROR.REFUSED`` clear gave ``register reads 00000010, expected
+00000000 as before`` and ``ERROR.REFUSED not set``. A response code of 1
+there gave ``answered response 1, expected OKAY or SLVERR``. With the
+sweeps cut to offsets 0 to 3, every sweep failed with ``the sweep did not
+cross the response (0 answered by the second clk edge, 2 later)``.
+
+The runs were made with Verilator 5.046, outside sign-off, and the C0 and
+D0 benches were not run for this change. The resets run takes 340395 clk
+cycles, 48 more than before, since the table writes answered OKAY at the
+first two edges are now read back. The RTL and the documents are not
+changed here.
+
+The ``axil_rst_n`` sweep at a header now runs from 6 clk cycles before the
+push to 5 after, 12 offsets in place of 8. The failure of that sweep on D0
+with offsets 0 to 7 (``the sweep did not cross the header's acceptance``)
+did not occur on the bench of the branch base, whose sweep already started
+2 cycles before the push: there the D0 resets run failed only in the 22
+cut-access checks above, with 2 tiles with reset settings and 6 with their
+snapshot at phase 0. Those 2 offsets were all the margin on that side. The
+widened sweep gave the same result on B0, B1, C0 and D0:
+
+::
+
+   axil_rst_n at a header, phase 0: 6 with reset settings, 6 with their snapshot over offsets -6 to 5
+   axil_rst_n at a header, phase 1: 7 with reset settings, 5 with their snapshot over offsets -6 to 5
+
+The outcome changes between offsets -1 and 0 at phase 0 and between 0 and
+1 at phase 1, so offsets 0 to 7 would have seen no tile with reset settings
+at phase 0 on any revision. The resets run passed on all four, with D0 run
+at its clk period of 8.0 ns, and takes 380903 clk cycles, 40508 more than
+before.
+
+Held Pairs at a Sustained Rate
+==============================
+
+The scales run times the middle of three rated tiles, and at the held pairs
+that tile takes exactly 4096 cycles. In longer streams the same tiles fall
+behind by 20 to 22 cycles a tile on average. The new held run sends 13 rated
+tiles back to back at each held pair, with ``m_axis_tready`` high, checks
+every output word, and times the 11 tiles from the second output header to
+the last over their 704 counted blocks against 64 cycles a counted block, in
+integers. It prints its figures in lines of their own, not as ``FIGURE``
+lines. The run gave the results in the following table on the present RTL of
+every level, the same on each.
+
+=====================  ==============  =========================  ==========
+Held pair              Cycles          Cycles per counted block   Result
+=====================  ==============  =========================  ==========
+2 x 1/2 at 90          45300           64.3466                    FAIL
+2 x 1/2 at 270         45300           64.3466                    FAIL
+1/2 x 2 at 0           45279           64.3168                    FAIL
+1/2 x 2 at 180         45279           64.3168                    FAIL
+=====================  ==============  =========================  ==========
+
+In each group a tile takes 4096 to 4130 cycles from header to header, and
+every output word is exact. The run stays in the bench as a known miss of
+the Cloudberry-SRE Specification, sections 5.4 and 8, and fails until the
+RTL is mended. It was not added to the list of open items here.
+
+The held run was also made with ``+scale_rot`` at each of the other 32
+settings of the rated case, outside sign-off. Every one of them took exactly
+64.0000 cycles a counted block over 13 tiles, and scale 1 on both axes gave
+4096 cycles for every tile at 0, 90, 180 and 270 degrees, so the sustained
+rate is missed at the four held pairs alone.
+
+``signoff run --only design,bench`` on ``sre.toml``, ``sre_b1.toml``,
+``sre_c0.toml`` and ``sre_d0.toml``, after ``make b1_rtl``, passed design
+and failed bench in the held run alone, with the resets run passing on all
+four. The held run takes 247457 clk cycles. The following table gives its
+wall time and that of all runs in the sign-off bench check, with the
+machine shared.
+
+============  ==========  ==========  ==========  ==========
+Run           B0          B1          C0          D0
+============  ==========  ==========  ==========  ==========
+held          4.0 s       3.4 s       3.8 s       6.2 s
+resets        6.0 s       4.8 s       5.3 s       8.7 s
+all runs      56 s        51 s        64 s        94 s
+============  ==========  ==========  ==========  ==========
+
+B0 now has 10 runs and B1, C0 and D0 have 11. Coverage, mutants and
+gate-level simulation were not run.
