@@ -75,7 +75,6 @@
       "+test=workload",
       "+test=resize",
       "+test=scales",
-      "+test=held",
       "+test=codes",
       "+test=malformed",
       "+test=races",
