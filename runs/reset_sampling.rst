@@ -150,7 +150,24 @@ their enable or data at any point of the cycle.
 4 Mended RTL
 ============
 
-This section is to be filled in from the run of the check on the mended RTL.
+The check was run again on the RTL of commit 4cab528, which carries the
+reset levels held in an ``axil_clk`` flop and the control unit that sends no
+answer during ``rst_n`` (runs/mends.rst), after ``make b1_rtl``, with the
+same command. It passed on every revision in 20 s
+(``RESET_SAMPLING PASS``), as given in the following table. The one flop
+of each level synchronizer's first stage samples its port and is not listed
+by the rule.
+
+========  ===============  ================  ===============  ===============  =========
+Revision  Flop bits        Flop bits         Listed for       Listed for       Registers
+          (clk, axil_clk)  cleared (rst_n,   ``rst_n``        ``axil_rst_n``   listed
+                           axil_rst_n)
+========  ===============  ================  ===============  ===============  =========
+B0        10046, 168       969, 22           0                0                0
+B1        10046, 170       969, 24           0                0                0
+C0        10054, 170       970, 24           0                0                0
+D0        10207, 170       970, 24           0                0                0
+========  ===============  ================  ===============  ===============  =========
 
 5 Not Checked
 =============

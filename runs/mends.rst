@@ -1,0 +1,111 @@
+.. ============================================================================
+.. mends.rst        Stream, rate and reset mends and the new layouts
+.. ============================================================================
+
+========================================================
+Run Record: Stream, Rate and Reset Mends (f13, c06, d15)
+========================================================
+
+Three faults of the RTL of every revision were mended in B0's RTL (and so
+B1's), C0's and D0's. The bench runs that show them are recorded in
+runs/bench_faults.rst, and the reset sampling check in
+runs/reset_sampling.rst. This record gives the mends, the flow changes they
+needed, and the layouts of the mended RTL.
+
+1 Mends
+=======
+
+A word of the next packet that the decoder took at the release edge of a
+tile stayed in the stream input's parse register, because ``parse_done``
+ignored ``next_word_take`` while ``release_seen`` or ``switch_seen`` was
+high, and it was taken again. The parse word now also ends on
+``next_word_take`` there. Probes with the next header 0 to 40 cycles after
+``tlast``, the first data word 0 to 40 cycles after its header, a packet
+tail held back 100 to 400 cycles, and the next packet 0 to 50 cycles after a
+dropped one failed at 26 to 27, 23 to 24 and 19 to 29 cycles before the mend
+and passed 144 of 144 and 153 of 153 after it, on B0, C0 and D0.
+
+The decoder lost cycles at the rated load in two places. The bit buffer now
+takes a queue word in either cycle of a symbol, and at a tile switch the
+stream input puts the next packet's word from its parse register into the
+emptied queue. The fill writer writes a coefficient of the row group that
+it is clearing as a full row with zeros in the other lanes, in place of
+waiting for the clear. Thirteen rated tiles at scale 1 went from 64.006 to
+64.011 cycles a block to 64.0000 at every rotation. The decoder's address
+stage was compared with Yosys's equivalence passes, registers as cut
+points: every bit of both table addresses and the window is unchanged. The
+fill writer costs 281 cells and 8 flops in C0. A third cause remains: at
+the held pairs the drained bank's read-back holds the fill writer, and 13
+tiles take 64.3466 cycles a counted block at 2 x 1/2 and 64.3168 at 1/2 x 2
+(``held_pair_rate`` in ``signoff/pending``).
+
+The other domain's reset indications were asynchronous synchronizer
+outputs that fed combinational logic sampled by flops of the receiving
+domain, and the crossing ends were cleared through their clear pins by
+either reset. Each reset now reaches the other domain and the crossings
+only as a level taken by two clk flops from the port and held in an
+``axil_clk`` flop (``sre_reset_level``), both ends of every crossing, the
+settings, ``engine_busy`` and the resizer's saturation hold lose their
+clear pins and clear through their data inputs, and toggle events are
+masked while a crossing clears. The reset sampling check listed 47, 49, 50
+and 51 registers on B0, B1, C0 and D0 before and lists none after. The
+change was read by a reviewer (doc/design_review.rst, section 8), who found
+that the clk side still granted and answered for up to four edges after
+``rst_n`` (F1, mended: no answer leaves while ``rst_n`` is asserted) and
+that a reset inside an edge's window can split a request from its payload
+(F2, open).
+
+2 Trials
+========
+
+The first level synchronizer held its level in a clk flop. A trial
+placement of D0 on that RTL read ``irq`` at -1.225 ns when repair began,
+since the register file's paths from the level had one clk cycle:
+
+::
+
+   0* | ... | -1.225 | -60.4 | -88.8 | 637 | irq$_DFF_PN0_/D
+
+The level is now held in an ``axil_clk`` flop, and D0's detailed
+placement ends at +0.215 ns with ``irq`` at +2.46 ns.
+
+A trial of B0's flow on the same RTL stopped twice in the global-route
+stage's timing repair, once with the repair in an incremental session
+started after the first one, and once with it started from a full route:
+
+::
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (57, 206) usage=65535 limit=2800
+
+The timing repair now runs on a full route outside any incremental session
+and is routed again in full after it, which passed on the trial's
+database. D0's first run d15 then stopped in the same stage when the
+antenna diodes were legalized with the default reach (DPL-0036 on a buffer
+in the full output band channel); the stage now places them again with
+the wider reach, as the hold repair does.
+
+The ECO stage also buffers SRAM outputs loaded over 62 fF, 2 fF under the
+macros' 64 fF limit, since C0's rebuild c05 signed off EC's
+``A_DOUT[47]`` at 64.22 fF.
+
+3 Layouts
+=========
+
+The layouts of the mended RTL are run f13 (B0), c06 (C0) and d15 (D0), each
+from an empty build folder at five threads (C0 at four), side by side on
+the machine. Their stage figures (flow's own timing) are given in the
+following table.
+
+=======================  ============  ============  ============
+Stage                    f13 (B0)      c06 (C0)      d15 (D0)
+=======================  ============  ============  ============
+detailed placement       not read      -1.601 ns     +0.215 ns
+post-tree repair         -0.353 ns     -1.661 ns     not read
+global route, repaired   -0.719 ns     -0.907 ns     -0.308 ns
+extraction, before ECO   -0.675 ns     not reached   not reached
+=======================  ============  ============  ============
+
+The worst path of C0 before its ECO stage is the resizer's clip flag
+(``write_clipped``), as in c03. B0's worst path after extraction is DT1's
+address stage (-0.458 ns), which its ECO stage repairs with buffers on DT1's
+clock as in release 1.0.1.
