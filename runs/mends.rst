@@ -102,8 +102,19 @@ Stage                    f13 (B0)      c06 (C0)      d15 (D0)
 detailed placement       not read      -1.601 ns     +0.215 ns
 post-tree repair         -0.353 ns     -1.661 ns     not read
 global route, repaired   -0.719 ns     -0.907 ns     -0.308 ns
-extraction, before ECO   -0.675 ns     not reached   not reached
+extraction, before ECO   -0.675 ns     -1.961 ns     not reached
 =======================  ============  ============  ============
+
+C0's extraction before its ECO stage read -1.961 ns. D0's run d15 was
+stopped in its detailed routing to give the machine to B0 and C0. The
+placement gate of D0 (``scripts/check_placed_gate.tcl`` on d15's detailed
+placement) reads:
+
+::
+
+   pass  worst setup slack 0.215 ns, 0 end points below zero
+   pass  dt0 address stage takes 5.045 ns, at most 6.20
+   FAIL  dt1 address stage takes 6.703 ns, at most 6.20
 
 The worst path of C0 before its ECO stage is the resizer's clip flag
 (``write_clipped``), as in c03. B0's worst path after extraction is DT1's
