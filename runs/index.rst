@@ -231,4 +231,13 @@ d14    3d7918e  D0 rebuilt in the clean     +0.074    0           +0.050     0  
                 make signoff with d13's
                 ECO stage, SIGNOFF PASS
                 (extracted)
+f13    bc82379  B0 on the mended RTL, ECO    -0.675    -7.07       -0.203     0         n/a     not recorded   mends.rst
+                stage reached (flow's
+                extraction before the ECO)
+c06    bc82379  C0 on the mended RTL, ECO    -1.961    -4.82       +0.006     0         n/a     not recorded   mends.rst
+                stage reached (flow's
+                extraction before the ECO)
+d15    81b6c9d  D0 on the mended RTL,        -0.308    -0.93       +0.037     0         n/a     not recorded   mends.rst
+                global route, stopped in
+                detailed routing
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================
