@@ -296,4 +296,12 @@ a3ebf84     B0, C0 and D0, alone on the machine           12 of 12    527 s
 322eb8b     B0, C0 and D0, alone on the machine           12 of 12    542 s
 9311a71     B0, C0 and D0, beside two sign-off runs on    12 of 12    652 s
             eight and four threads
+4cab528     B0, C0 and D0, beside three flow runs on 14   12 of 13    1878 s
+            threads; D0's sign-off step met files of an
+            earlier, stopped attempt in the same folder
+            and passed when run again alone (4 of 4)
 ==========  ============================================  ==========  ========
+
+From commit 4cab528 CI has 13 checks, the reset sampling check added, and
+the bench's runs take about 85 s on B0 and 90 s on D0 against 54 s before,
+so its mutant and coverage steps take longer.
