@@ -111,3 +111,16 @@ generates. The B1 testbench patch (``eco/11_tb_b1.patch``) was rebased onto
 the new testbench, since its table row no longer applied, and
 ``signoff run signoff/sre_b1.toml --only bench`` passed 13 of 13 items,
 ``test=slots`` among them.
+
+On the mended RTL (commit 4cab528), D0's mutant check in a clean clone
+passed with two control survivors, the known ``wait_valid`` and a new one
+in the reset crossing:
+
+.. code-block:: text
+
+   note: survivor 109 (control): d0/rtl/sre_ctrl.sv:107: bit 1 of a constant inverted in
+   'if (cross_clear) begin', in the logic of u_ctrl.hold_count
+
+That mutant clears ``hold_count`` to 2 in place of 0 while a crossing
+clears, so the first header after a reset waits two more clk cycles. No
+run measures that wait yet, and the survivor stays listed until one does.
