@@ -522,12 +522,13 @@ spare groups, plus the macro area of 0.993 mm2, over the core area, and it is
 53%. The first synthesis gives the cell area and with it the core size, which
 is recorded with the run.
 
-The planned size at ``LANES = 4`` is 61,408 standard cells after synthesis,
-of which 48,163 are logic cells (every cell but buffers and ties). This
-leaves 1% under the ceiling of 62,000 cells. The flip-flops set the size. The
-engine holds 10,193 of them, and the library's only flip-flop has an
-asynchronous reset, so each of the 9,110 flip-flops without a reset needs its
-own tie-high cell on ``RESET_B``. The following table gives the cells of each
+At ``LANES = 4`` revision B0 synthesizes to 62,221 standard cells (run
+f13), of which 48,834 are logic cells (every cell but buffers and ties).
+That is 221 cells over the 62,000 planned as twice the first estimate, and
+far under sign-off's size bar of 1.5 times 62,000 logic cells. Release
+1.0.1 held 61,408. The flip-flops set the size. The engine holds 10,203 of
+them, and the library's only flip-flop has an asynchronous reset, so each flip-flop
+without a reset needs its own tie-high cell on ``RESET_B``. The following table gives the cells of each
 group of units in the synthesized netlist. Flip-flops (Flops) and clock gates
 (Gates) count in the unit that names them, and every other cell counts in the
 unit whose cells it mostly drives.
@@ -535,19 +536,19 @@ unit whose cells it mostly drives.
 ================================  ======  ======  =====  ========  =======  =======  ======
 Units                             Logic   Flops   Gates  Tie-high  Tie-low  Buffers  Total
 ================================  ======  ======  =====  ========  =======  =======  ======
-stream input, decoder, tables     7,514   1,186   0      917       100      660      10,377
-dequantizer, fill writer          1,833   471     0      420       0        185      2,909
-tile buffer, read sequencer       1,475   545     0      323       568      86       2,997
-resizer                           16,432  3,208   21     3,162     21       1,066    23,910
-rotator                           4,017   2,633   26     2,566     0        341      9,583
-requantizer, QT                   1,474   296     0      275       77       63       2,185
-encoder, EC, packer, output band  3,854   1,413   12     1,260     305      412      7,256
-registers, control, resets        1,312   441     0      265       11       162      2,191
-Total                             37,911  10,193  59     9,188     1,082    2,975    61,408
+stream input, decoder, tables     7,565   1,186   0      917       100      669      10,437
+dequantizer, fill writer          1,955   479     0      420       0        179      3,033
+tile buffer, read sequencer       1,806   545     0      323       568      124      3,366
+resizer                           16,443  3,208   21     3,164     21       1,040    23,897
+rotator                           4,094   2,633   26     2,566     0        350      9,669
+requantizer, QT                   1,458   296     0      275       77       67       2,173
+encoder, EC, packer, output band  3,873   1,413   12     1,260     305      414      7,277
+registers, control, resets        1,378   443     0      365       11       172      2,369
+Total                             38,572  10,203  59     9,290     1,082    3,015    62,221
 ================================  ======  ======  =====  ========  =======  =======  ======
 
-Logic cells are the first three columns, 48,163 in all. The 9,188 tie-high
-cells are the 9,110 reset ties, 74 macro inputs (``A_DLY`` and bit masks) and
+Logic cells are the first three columns, 48,834 in all. The 9,290 tie-high
+cells are the reset ties, 74 macro inputs (``A_DLY`` and bit masks) and
 four constant flip-flop inputs.
 The table is written by ``scripts/unit_cells.py`` from the netlist of
 ``make synth``. The first estimate of the engine, made before its RTL, was
