@@ -120,3 +120,20 @@ The worst path of C0 before its ECO stage is the resizer's clip flag
 (``write_clipped``), as in c03. B0's worst path after extraction is DT1's
 address stage (-0.458 ns), which its ECO stage repairs with buffers on DT1's
 clock as in release 1.0.1.
+
+B0's first ECO round took f13 from -0.675 ns to -0.302 ns (hold -0.025 ns
+on DT1's address pins after the buffers on DT1's clock). The worst path
+runs from ``entry_from_dt1`` to ``record_size[1]`` in the decoder through a
+chain of 46 ``rebuffer`` cells of one load each, which the global-route
+stage's timing repair left on a side path:
+
+::
+
+   u_front.u_huff_dec.entry_from_dt1$_DFFE_PN1P_/Q   2.887
+   ... 46 rebuffer cells, 0.11 to 0.19 ns each
+   u_front.u_huff_dec.record_size[1]$_DFFE_PP_/D    10.50   slack -0.302
+
+C0 removes such chains after its placement repair (``c0/flow/05_rebuffer_chains.patch``),
+and B0's stages do not yet. The next B0 run takes the same removal into its
+placement and global-route repairs before the ECO stage is judged again.
+
