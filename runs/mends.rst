@@ -124,13 +124,13 @@ clock as in release 1.0.1.
 B0's first ECO round took f13 from -0.675 ns to -0.302 ns (hold -0.025 ns
 on DT1's address pins after the buffers on DT1's clock). The worst path
 runs from ``entry_from_dt1`` to ``record_size[1]`` in the decoder through a
-chain of 46 ``rebuffer`` cells of one load each, which the global-route
+chain of 50 ``rebuffer`` cells, most of one load, which the global-route
 stage's timing repair left on a side path:
 
 ::
 
    u_front.u_huff_dec.entry_from_dt1$_DFFE_PN1P_/Q   2.887
-   ... 46 rebuffer cells, 0.11 to 0.19 ns each
+   ... 50 rebuffer cells, 0.10 to 0.30 ns each
    u_front.u_huff_dec.record_size[1]$_DFFE_PP_/D    10.50   slack -0.302
 
 C0 removes such chains after its placement repair (``c0/flow/05_rebuffer_chains.patch``),
