@@ -130,7 +130,7 @@ stage's timing repair left on a side path:
 ::
 
    u_front.u_huff_dec.entry_from_dt1$_DFFE_PN1P_/Q   2.887
-   ... 50 rebuffer cells, 0.10 to 0.30 ns each
+   ... 50 rebuffer cells, 0.10 to 0.19 ns each
    u_front.u_huff_dec.record_size[1]$_DFFE_PP_/D    10.50   slack -0.302
 
 C0 removes such chains after its placement repair (``c0/flow/05_rebuffer_chains.patch``),
