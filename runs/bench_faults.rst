@@ -310,3 +310,8 @@ all runs      56 s        51 s        64 s        94 s
 
 B0 now has 10 runs and B1, C0 and D0 have 11. Coverage, mutants and
 gate-level simulation were not run.
+
+The rated case is described in tb/README.rst. The case list in
+tests/cases/README.rst is locked, so it does not name the rated folder, and
+the file stays as locked (an edit made for the rated row was taken back
+when the lock check failed on it).
