@@ -61,7 +61,7 @@ timed_eco             := $(SDC)
 sourced_cts           := scripts/clock_report.tcl
 sourced_post_cts      := scripts/clock_report.tcl
 sourced_global_route  := scripts/clock_report.tcl
-sourced_eco           := scripts/clock_report.tcl
+sourced_eco           := scripts/clock_report.tcl scripts/rebuffer_chains.tcl
 sourced_final         := scripts/def_to_gds.py
 
 define stamp

@@ -88,6 +88,17 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
+# Rebuffer chains
+# ------------------------------------------------------------------------------
+
+# Setup repair at global route can string single-load rebuffer cells along a
+# side path (48 on the decoder's record size in run f13, 6.4 ns of a 10.4 ns
+# path), and no later repair takes them out. Chains of six or more go before
+# this round's edits, and their nets are routed again below.
+source scripts/rebuffer_chains.tcl
+remove_rebuffer_chains 6
+
+# ------------------------------------------------------------------------------
 # Early clock leaves
 # ------------------------------------------------------------------------------
 
