@@ -487,8 +487,10 @@ Each reset must stay asserted for at least 4 ``clk`` cycles (2 ``axil_clk``
 cycles), which keeps its level asserted until both ends of every crossing
 are cleared. A port accepts no transfer while the logic behind it is in
 reset, and accepts one again within 8 ``clk`` cycles of the release, the two
-synchronizer stages of its slower domain. The effect of each reset alone is
-given in the following table.
+synchronizer stages of its slower domain. Words that reach the stream input
+during ``axil_rst_n`` alone wait behind the header that it holds, and the
+input takes its next word by the ninth ``clk`` edge after the release. The
+effect of each reset alone is given in the following table.
 
 ==============  ============================================================
 Reset           Clears alone

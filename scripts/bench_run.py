@@ -84,9 +84,10 @@ def main():
     for line in lines[-25:]:
         print(f"  {line}")
     print(f"ran {' '.join(plusargs)}, log {log}")
-    if done.returncode != 0 or not lines or lines[-1].strip() != "BENCH PASS" \
+    # Verilator prints its own lines after the bench's verdict
+    if done.returncode != 0 or not any(line.strip() == "BENCH PASS" for line in lines) \
             or any("BENCH FAIL" in line for line in lines):
-        fail(f"{' '.join(arguments.plusargs)} did not end with BENCH PASS")
+        fail(f"{' '.join(arguments.plusargs)} gave no BENCH PASS, or a BENCH FAIL")
     print(f"BENCH_RUN PASS: {time.monotonic() - start:.0f} s")
 
 
