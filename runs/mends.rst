@@ -133,7 +133,31 @@ stage's timing repair left on a side path:
    ... 50 rebuffer cells, 0.10 to 0.19 ns each
    u_front.u_huff_dec.record_size[1]$_DFFE_PP_/D    10.50   slack -0.302
 
-C0 removes such chains after its placement repair (``c0/flow/05_rebuffer_chains.patch``),
-and B0's stages do not yet. The next B0 run takes the same removal into its
-placement and global-route repairs before the ECO stage is judged again.
+The second round ended at -0.172 ns on the same endpoint, with every other
+endpoint at +0.06 ns or more. C0 removes such chains after its placement
+repair (``c0/flow/05_rebuffer_chains.patch``), and B0's stages do not. The
+ECO stage now takes chains of six or more rebuffer cells out at the start
+of each round (``scripts/rebuffer_chains.tcl``). The cells are removed by
+hand, because ``remove_buffers`` inside the incremental global route
+stopped on the first merged net:
+
+::
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Run f14 is B0's ECO stage again on f13's extraction. Its first round took
+out six chains (123 cells), and its figures are given in the following
+table (flow's own extraction, slow corner for setup, fast for hold).
+
+=======================  ============  ============
+ECO stage of B0          f13           f14
+=======================  ============  ============
+before the first round   -0.675 ns     -0.675 ns
+after the first round    -0.302 ns     -0.022 ns
+after the second round   -0.172 ns     +0.087 ns
+hold after the second    +0.054 ns     +0.054 ns
+=======================  ============  ============
+
+C0's extraction of c06 holds no chain of six, and the rounds' repair only
+sizes and swaps cells, so the section changes nothing in C0's ECO stage. D0's first round removed two chains (16 cells).
 

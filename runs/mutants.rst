@@ -122,5 +122,24 @@ in the reset crossing:
    'if (cross_clear) begin', in the logic of u_ctrl.hold_count
 
 That mutant clears ``hold_count`` to 2 in place of 0 while a crossing
-clears, so the first header after a reset waits two more clk cycles. No
-run measures that wait yet, and the survivor stays listed until one does.
+clears, so the first header after a reset waits two more clk cycles. An
+access that needs a grant cannot show it, since the register file's request
+toggle clears at the same edges, and the earliest request is decided one
+edge after the mutant's hold has ended. Its only effect at the ports is
+that a tile held at a full stream input by ``axil_rst_n`` alone is taken
+two clk cycles later after the release. The specification bounded no such
+wait, and now does (section 10.2, the ninth ``clk`` edge). The ``resets``
+run gained two checks, an access that needs a grant presented in each of
+the first six ``axil_clk`` cycles after each reset alone, and a tile held
+at a full input through ``axil_rst_n`` alone at both clk phases. With the
+mutant written into a copy of D0's RTL, ``scripts/bench_run.py
+--design design_d0.json +test=resets`` failed:
+
+.. code-block:: text
+
+   CHECK FAILED header held by axil_rst_n, phase 0: first word after the release taken only at clk edge 11, 9 at the latest
+   CHECK FAILED header held by axil_rst_n, phase 1: first word after the release taken only at clk edge 10, 9 at the latest
+
+The same run passed on B0, B1, C0 and D0, each with the first word at the
+ninth clk edge at phase 0 and the eighth at phase 1, so phase 0 meets the
+bound with no cycle to spare.
