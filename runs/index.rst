@@ -240,4 +240,15 @@ c06    bc82379  C0 on the mended RTL, ECO    -1.961    -4.82       +0.006     0 
 d15    81b6c9d  D0 on the mended RTL,        -0.308    -0.93       +0.037     0         n/a     not recorded   mends.rst
                 global route, stopped in
                 detailed routing
+f14    629d3e3  f13's extraction, ECO stage  +0.087    0           +0.054     0         n/a     not recorded   mends.rst
+                with rebuffer chains out,
+                GDS; sign-off run stopped
+                (flow's extraction)
+c06    629d3e3  GDS, sign-off run: every    +0.031    0           +0.053     0         0       1,459,422      mends.rst
+                check but the record
+                passed (extracted)
+d15    629d3e3  GDS after detailed routing  +0.045    0           +0.057     0         n/a     not recorded   mends.rst
+                resumed; sign-off run
+                stopped, electrical fails
+                (flow's extraction)
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================

@@ -161,3 +161,63 @@ hold after the second    +0.054 ns     +0.054 ns
 C0's extraction of c06 holds no chain of six, and the rounds' repair only
 sizes and swaps cells, so the section changes nothing in C0's ECO stage. D0's first round removed two chains (16 cells).
 
+
+4 Sign-off Runs
+===============
+
+Runs f14 (B0, with ``make b1`` on it), c06 (C0) and d15 (D0) reached GDS
+with the flow stages of commit bccb9e3, except C0's ECO stage, which ran
+before the rebuffer section was added and finds no chain in C0 (section 3).
+Every revision's RTL is that of the present tree. C0's sign-off run
+and own checks ran from ``make c0-signoff`` at four threads. The runs of B0,
+B1 and D0 started two to three hours later beside it, with four cores each,
+and were stopped before their DRC, IR, macro, gate-level and mutant checks
+had finished. No run was given ``--record``. The following table gives what each run reached.
+
+===================  =========================  ==========================  =========================  ==========================
+Item                 B0 (f14)                   B1 (``make b1`` on f14)     C0 (c06)                   D0 (d15)
+===================  =========================  ==========================  =========================  ==========================
+flow's last figures  +0.087 / +0.054 ns         not read                    +0.031 / +0.053 ns         +0.045 / +0.057 ns
+checks passed        22, none failed            24, none failed             29                         20
+checks failed        stopped before the rest    stopped before the rest     record                     electrical
+setup, slow          passed                     passed                      +0.031 ns                  passed
+hold, fast           passed                     passed                      +0.053 ns                  passed
+LVS, antenna         pass                       pass                        pass                       pass
+DRC, IR drop         not reached                not reached                 pass, 0.14 %               not reached
+power, workload      not read                   not read                    64.65 mW                   not read
+verdict              none (stopped)             none (stopped)              SIGNOFF FAIL               none (stopped)
+===================  =========================  ==========================  =========================  ==========================
+
+C0's run failed only its record check, whose excepted end points fell from
+24 to 20, since the reset mend replaced the reset crossing's flops:
+
+::
+
+   FAIL  record       20 of 21 items passed, 0 s
+           fail excepted_endpoints: 20, recorded as 24 (within 0.02)
+
+The record is renewed by a run with ``--record`` on the same layout, which
+was not made. C0's own checks passed the scan shift, four-state reset,
+reset sampling, layout, DT1 loop (address +0.126 ns, read +0.452 ns, both
++0.578 ns) and view writing steps. Two failed, besides the held-pair run
+(``held_pair_rate``). The clock check read a skew of 0.616 ns at the slow
+corner against 0.6 ns (``c0_clock_skew``), and the views' own SDC leaves
+the first flop of each reset level unconstrained (``views_reset_level``):
+
+::
+
+   unchecked u_axil_level.stage1$_DFF_P_/D: Warning: There are 2 unconstrained endpoints. FAIL
+   unchecked u_core_level.stage1$_DFF_P_/D: Warning: There are 2 unconstrained endpoints. FAIL
+
+D0's run failed its electrical check on eight mask pins of TB1b:
+
+::
+
+   fail slew/func/slow_1p08V_125C: 8 pins over; worst u_transform.u_tile_buf.u_tb1b.u_macro/A_BM[34] 0.6343 ns (at most 0.5952)
+
+``make b1`` built B1 from f14's final database without a stop in its
+ECO script, and B1's run passed its frozen-layout check (8 of 8). The
+base-layer XOR, the own checks of B0, B1 and D0 and the hand-off views of
+B0 and D0 were not run. No revision is signed off on the mended RTL. The
+next work renews the record, mends the three misses above, and runs ``make
+signoff`` once with ``RECORD=1``.
