@@ -172,7 +172,9 @@ Every revision's RTL is that of the present tree. C0's sign-off run
 and own checks ran from ``make c0-signoff`` at four threads. The runs of B0,
 B1 and D0 started two to three hours later beside it, with four cores each,
 and were stopped before their DRC, IR, macro, gate-level and mutant checks
-had finished. No run was given ``--record``. The following table gives what each run reached.
+had finished. No run was given ``--record``. The routed GDS of c06, drawn by
+``scripts/gds_image.py``, is doc/images/sre_c0_routed_c06.png. The
+following table gives what each run reached.
 
 ===================  =========================  ==========================  =========================  ==========================
 Item                 B0 (f14)                   B1 (``make b1`` on f14)     C0 (c06)                   D0 (d15)
