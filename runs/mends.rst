@@ -198,8 +198,9 @@ C0's run failed only its record check, whose excepted end points fell from
    FAIL  record       20 of 21 items passed, 0 s
            fail excepted_endpoints: 20, recorded as 24 (within 0.02)
 
-The record is renewed by a run with ``--record`` on the same layout, which
-was not made. C0's own checks passed the scan shift, four-state reset,
+``signoff run signoff/sre_c0.toml --only exceptions --record`` on the same
+layout then wrote the new figures into runs/signoff.csv (exceptions 4,
+excepted end points 20, max delays 4). No full run has read them yet. C0's own checks passed the scan shift, four-state reset,
 reset sampling, layout, DT1 loop (address +0.126 ns, read +0.452 ns, both
 +0.578 ns) and view writing steps. Two failed, besides the held-pair run
 (``held_pair_rate``). The clock check read a skew of 0.616 ns at the slow
@@ -221,5 +222,5 @@ D0's run failed its electrical check on eight mask pins of TB1b:
 ECO script, and B1's run passed its frozen-layout check (8 of 8). The
 base-layer XOR, the own checks of B0, B1 and D0 and the hand-off views of
 B0 and D0 were not run. No revision is signed off on the mended RTL. The
-next work renews the record, mends the three misses above, and runs ``make
-signoff`` once with ``RECORD=1``.
+next work renews the record of B0, B1 and D0 in the same way, mends the
+three misses above, and runs ``make signoff`` once with ``RECORD=1``.

@@ -44,7 +44,7 @@ sre_c0,bench_resize_worst_cycles_per_block,64
 sre_c0,cell_area_um2,1.45157e+06
 sre_c0,core_area_um2,3.95284e+06
 sre_c0,die_area_um2,4.04048e+06
-sre_c0,excepted_endpoints,24
+sre_c0,excepted_endpoints,20
 sre_c0,exceptions,4
 sre_c0,hold_slack_ns,0.062282
 sre_c0,max_delays_ns,4
