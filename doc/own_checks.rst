@@ -27,7 +27,11 @@ Script                               Check
                                      extracted B0 database, with the bit at 1
 ``scripts/xor_base_layers.py``       every layer below Metal1 of B0 and B1 XOR clean
 ``scripts/check_views_sdc.tcl``      each view SDC stands alone and gives the slack
-                                     of the block's own constraints
+                                     of the block's own constraints; an end point
+                                     that OpenSTA lists as unconstrained passes only
+                                     where a maximum-delay path from a port reaches
+                                     it with slack of zero or more in both sessions
+                                     (the reset levels' first flops)
 ``scripts/check_decoder_loop.tcl``   both stages of each table loop on the sign-off
                                      extraction (C0: DT1, D0: DT0 and DT1 with each
                                      table clock within 0.10 ns of the mean), and no
@@ -52,7 +56,7 @@ Each check was seen to fail on a bad input. The bad inputs were a swapped
 scan connection, a removed reset, a deleted spare cell, a shape on
 TopMetal2, a lowered limit, a wrong tie instance, a hold margin of 5 ns, a
 moved cell, a channel register under the inner row, a port delay left out
-of a view SDC, a core one row too low or one site too narrow, B0's
+of a view SDC, the reset ports' maximum delay left out of a view SDC, a core one row too low or one site too narrow, B0's
 database for the C0 loop check, C0's released database at the D0
 clocks for the D0 loop check and placement gate, and the RTL of every
 revision for the reset sampling check (section below). The D0 loop check is

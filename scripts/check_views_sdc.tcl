@@ -76,15 +76,48 @@ if {![dict size $expected]} {
 
 # Endpoints without a check fail. Ports without a port delay must be those
 # of the block's own constraints (the resets, which have a maximum delay).
+# OpenSTA also lists as unconstrained a flop's D pin whose only paths come
+# from such a port, the first stage of a reset level's synchronizer. It
+# passes only where a maximum-delay path from a port reaches it with slack
+# of zero or more, in both sessions.
+proc port_bound {pin} {
+  set paths [find_timing_paths -to [get_pins $pin] -path_delay max]
+  if {[llength $paths] != 1} {
+    return ""
+  }
+  set path [lindex $paths 0]
+  if {![$path is_path_delay]} {
+    return ""
+  }
+  # The path lists its pins from the end point back; the slack is in seconds
+  set start [get_full_name [lindex [[$path path] pins] end]]
+  set slack [expr {[$path slack] * 1e9}]
+  if {[llength [get_ports -quiet $start]] != 1 || ![string is double -strict $slack] || $slack < 0} {
+    return ""
+  }
+  return [format "maximum delay from %s, slack %.3f" $start $slack]
+}
+
 set unchecked_now [unchecked_rows]
 foreach row [lsort -unique [concat $unchecked_now $unchecked_before]] {
   set verdict ok
-  if {[lsearch -exact $unchecked_now $row] < 0 || [lsearch -exact $unchecked_before $row] < 0
-      || ![string match "*missing set_*_delay*" [lindex $row 0]]} {
+  set note ""
+  if {[lsearch -exact $unchecked_now $row] < 0 || [lsearch -exact $unchecked_before $row] < 0} {
     set verdict FAIL
+  } elseif {[string match "*unconstrained endpoint*" [lindex $row 0]]} {
+    set note [port_bound [lindex $row 1]]
+    if {$note eq ""} {
+      set verdict FAIL
+    } else {
+      set note " ($note)"
+    }
+  } elseif {![string match "*missing set_*_delay*" [lindex $row 0]]} {
+    set verdict FAIL
+  }
+  if {$verdict eq "FAIL"} {
     incr failed
   }
-  puts "unchecked [lindex $row 1]: [lindex $row 0] $verdict"
+  puts "unchecked [lindex $row 1]: [lindex $row 0] $verdict$note"
 }
 
 set found {}
