@@ -375,6 +375,112 @@ foreach net [$block getNets] {
 puts "eco fanout: $split nets split"
 
 # ------------------------------------------------------------------------------
+# SRAM input slew
+# ------------------------------------------------------------------------------
+
+# Single-size gates drive some SRAM mask pins over a long wire, and
+# repair_design does not rebuffer over extracted parasitics: eight TB1 mask
+# pins behind sg13g2_nand3b_1 gates read 0.634 ns on run d15 against the
+# 0.595 ns that sign-off allows there. A driver of an SRAM input over
+# 0.5 ns gets a buffer at its output for all its loads.
+set macro_slew_limit 0.5
+set slew_drivers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] <= $macro_slew_limit} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && ![[$driver getInst] isDoNotTouch]
+          && ![[[$driver getInst] getMaster] isBlock]} {
+        dict set slew_drivers [[$driver getInst] getName]/[[$driver getMTerm] getName] $driver
+      }
+    }
+  }
+}
+set index 0
+dict for {name driver} $slew_drivers {
+  lassign [$driver getAvgXY] found x y
+  while {[$block findInst eco_slew_$index] ne "NULL" || [$block findNet eco_slew_$index] ne "NULL"} {
+    incr index
+  }
+  insert_buffer -net [get_nets -of_objects [get_pins $name]] -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name eco_slew_$index -net_name eco_slew_$index
+}
+puts "eco SRAM input slew: [dict size $slew_drivers] drivers buffered"
+
+# ------------------------------------------------------------------------------
+# Late clock branches
+# ------------------------------------------------------------------------------
+
+# The tree stage delays leaves that its estimate finds early (clk_delay_*),
+# and some of them come out latest in the extraction: on run c06 a gated
+# output band branch behind clk_delay_158 reached 2.896 ns, while the
+# decoder loop's leaves, which no ECO cell may delay, stayed at 2.280 ns,
+# 0.616 ns of skew against the 0.6 ns of the clock budget. Where the skew
+# exceeds 0.55 ns, a delay buffer whose sinks all lie in the latest 0.1 ns
+# and would stay 0.3 ns after the earliest sink without it is taken out.
+set skew_target 0.55e-9
+set times [sink_times]
+set earliest_sink [lindex $times 0 0]
+set latest_sink   [lindex $times end 0]
+set bypassed 0
+if {$latest_sink - $earliest_sink > $skew_target} {
+  set cones {}
+  foreach entry $times {
+    lassign $entry time pin
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
+      }
+      if {[string match clk_delay_* [$driver getName]]} {
+        dict lappend cones [$driver getName] $time
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  dict for {name cone} $cones {
+    set low  [tcl::mathfunc::min {*}$cone]
+    set inst [$block findInst $name]
+    if {$low < $latest_sink - 0.1e-9 || $low - 0.3e-9 < $earliest_sink} {
+      continue
+    }
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {[llength [$output getBTerms]] > 0} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr bypassed
+  }
+}
+puts [format "eco late clock branches: %d delay buffers out, skew %.3f ns before" $bypassed \
+  [expr {($latest_sink - $earliest_sink) * 1e9}]]
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
