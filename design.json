@@ -75,6 +75,7 @@
       "+test=workload",
       "+test=resize",
       "+test=scales",
+      "+test=held",
       "+test=codes",
       "+test=malformed",
       "+test=races",

@@ -314,6 +314,7 @@ module sre
 
   logic         fill_bank_free;
   logic         fill_hold;
+  logic         fill_clear_hold;
   logic         fill_upper_hold;
   logic         fill_start;
   snapshot_t    fill_snapshot;
@@ -356,6 +357,7 @@ module sre
     .qt_read_data      (qt_read_data),
     .fill_bank_free    (fill_bank_free),
     .fill_hold         (fill_hold),
+    .fill_clear_hold   (fill_clear_hold),
     .fill_upper_hold   (fill_upper_hold),
     .fill_start        (fill_start),
     .fill_snapshot     (fill_snapshot),
@@ -389,6 +391,7 @@ module sre
     .scan_en          (scan_en),
     .fill_bank_free   (fill_bank_free),
     .fill_hold        (fill_hold),
+    .fill_clear_hold  (fill_clear_hold),
     .fill_upper_hold  (fill_upper_hold),
     .fill_start       (fill_start),
     .fill_snapshot    (fill_snapshot),

@@ -19,6 +19,7 @@ module sre_fill_writer (
 
   input  logic          fill_bank_free,
   input  logic          fill_hold,
+  input  logic          fill_clear_hold,
   input  logic          fill_upper_hold,
   output logic          fill_start,
   output logic          fill_write,
@@ -106,6 +107,8 @@ module sre_fill_writer (
   logic        row_in_reach;
   logic        row_ahead;
   logic        clear_skip;
+  logic        clear_wanted;
+  logic [5:0]  written_group;
   logic        do_start;
   logic        do_coef;
   logic        do_row;
@@ -121,11 +124,23 @@ module sre_fill_writer (
   assign row_ahead    = rows_ahead[head_row[2:0]];
   assign clear_skip   = opened && !clears_done && rows_ahead[clear_row[2:0]];
 
+  // A clear is wanted while the group being cleared is at most one group
+  // of 8 rows past the last coefficient written, while the head coefficient
+  // lies in that group or beyond it, and while the tile's last item waits
+  // for the clears to end. Clears further ahead leave the port to a held
+  // block's read-back.
+  assign clear_wanted = opened
+                     && ({1'b0, clear_row[8:3]} <= {1'b0, written_group} + 7'd1
+                      || (head_valid && !head_abort
+                          && (head_coef && !head_written ? head_row[8:3] >= clear_row[8:3] : head_last)));
+
   // A coefficient in the group being cleared does not wait for its row. If
   // the row is not cleared yet, the coefficient is written with zeros in the
   // other lanes, which clears the row as well. Further ahead it waits. The
-  // drain side pauses the writer while it needs the bank's port, and keeps
-  // the upper half uncleared while blocks of the last tile are held there.
+  // drain side pauses the writer for its held row writes, pauses the clears
+  // that no coefficient waits for while it reads a held block back, and
+  // keeps the upper half uncleared while blocks of the last tile are held
+  // there.
   always_comb begin
     do_start = 1'b0;
     do_coef  = 1'b0;
@@ -150,16 +165,17 @@ module sre_fill_writer (
     end
     do_row   = do_coef && !row_cleared && !row_ahead;
     do_clear = opened && !clears_done && !clear_skip && !do_coef && !do_done && !do_abort && !fill_hold
-            && !(fill_upper_hold && clear_row[8]);
+            && !(fill_clear_hold && !clear_wanted) && !(fill_upper_hold && clear_row[8]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      opened       <= 1'b0;
-      settle       <= 1'b0;
-      head_written <= 1'b0;
-      clear_row    <= '0;
-      rows_ahead   <= '0;
+      opened        <= 1'b0;
+      settle        <= 1'b0;
+      head_written  <= 1'b0;
+      clear_row     <= '0;
+      rows_ahead    <= '0;
+      written_group <= '0;
     end else begin
       if (do_start) begin
         opened    <= 1'b1;
@@ -168,6 +184,11 @@ module sre_fill_writer (
         opened <= 1'b0;
       end else if (do_clear || clear_skip) begin
         clear_row <= clear_row + 10'd1;
+      end
+      if (do_start) begin
+        written_group <= '0;
+      end else if (do_coef) begin
+        written_group <= head_row[8:3];
       end
       if (do_start) begin
         rows_ahead <= '0;

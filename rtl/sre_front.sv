@@ -42,6 +42,7 @@ module sre_front
 
   input  logic          fill_bank_free,
   input  logic          fill_hold,
+  input  logic          fill_clear_hold,
   input  logic          fill_upper_hold,
   output logic          fill_start,
   output snapshot_t     fill_snapshot,
@@ -237,6 +238,7 @@ module sre_front
     .tile_open       (fill_open),
     .fill_bank_free  (fill_bank_free),
     .fill_hold       (fill_hold),
+    .fill_clear_hold (fill_clear_hold),
     .fill_upper_hold (fill_upper_hold),
     .fill_start      (fill_start),
     .fill_write      (fill_write),

@@ -62,9 +62,6 @@ d0_run=$!
 step scan_shift python3 scripts/scan_shift.py "$final/sre.odb"
 step reset_x    python3 scripts/reset_x_check.py
 step resets     python3 scripts/reset_sampling.py --design design.json design_b1.json
-# Sustained held pairs, a listed miss (signoff/pending, held_pair_rate)
-step held       python3 scripts/bench_run.py --design design.json +test=held
-step held_b1    python3 scripts/bench_run.py --design design_b1.json +test=held
 step layout     openroad -python -exit scripts/check_layout.py "$final/sre.odb" "$final/sre.gds"
 # Clocks and the rounding carry on the sign-off run's extraction; the
 # carry with margin before the base layers are frozen

@@ -45,7 +45,6 @@ extracted=build/signoff/sre_c0/parasitics
 step scan_shift python3 scripts/scan_shift.py "$final/sre.odb"
 step reset_x    python3 scripts/reset_x_check.py --design design_c0.json
 step resets     python3 scripts/reset_sampling.py --design design_c0.json
-step held       python3 scripts/bench_run.py --design design_c0.json +test=held
 step layout     openroad -python -exit scripts/check_layout.py "$final/sre.odb" "$final/sre.gds"
 step clocks     env CLOCK_DATABASE="$final/sre.odb" THREADS="$threads" \
                 CLOCK_SPEF_SLOW="$extracted/slow_1p08V_125C.spef" CLOCK_SPEF_FAST="$extracted/fast_1p32V_m40C.spef" \

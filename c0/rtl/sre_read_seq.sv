@@ -25,6 +25,7 @@ module sre_read_seq
   output logic [8:0]  hold_address,
   output logic        hold_second,
   output logic        fill_hold,
+  output logic        fill_clear_hold,
   output logic        fill_upper_hold,
 
   // Pass descriptors
@@ -1064,15 +1065,19 @@ module sre_read_seq
   assign copy_slot  = copy_slot_pipe[1];
   assign copy_row   = copy_row_pipe[1];
 
-  // Fill writer pauses, registered. The upper half of the bank stays
-  // uncleared while the read-back still works on it.
+  // Fill writer pauses, registered. A held row write pauses the whole
+  // writer. A block being read back pauses only its row clears, since the
+  // read-back reads in the cycles that the writer's coefficients leave free.
+  // The upper half of the bank stays uncleared while the read-back still
+  // works on it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_hold       <= 1'b0;
+      fill_clear_hold <= 1'b0;
       fill_upper_hold <= 1'b0;
     end else begin
-      fill_hold       <= ((held_request0 || held_request1) && held_bank == fill_bank)
-                      || (rb_busy && rb_bank == fill_bank);
+      fill_hold       <= (held_request0 || held_request1) && held_bank == fill_bank;
+      fill_clear_hold <= rb_busy && rb_bank == fill_bank;
       fill_upper_hold <= rb_active && rb_bank == fill_bank;
     end
   end

@@ -12,6 +12,7 @@ module sre_transform
   // Tile buffer fill port
   output logic               fill_bank_free,
   output logic               fill_hold,
+  output logic               fill_clear_hold,
   output logic               fill_upper_hold,
   input  logic               fill_start,
   input  snapshot_t          fill_snapshot,
@@ -158,6 +159,7 @@ module sre_transform
     .hold_address     (hold_address),
     .hold_second      (hold_second),
     .fill_hold        (fill_hold),
+    .fill_clear_hold  (fill_clear_hold),
     .fill_upper_hold  (fill_upper_hold),
     .pass_push        (pass_push),
     .pass_op          (pass_op),
