@@ -4,7 +4,7 @@
 
 --- a/rtl/sre.sv
 +++ b/rtl/sre.sv
-@@ -415,9 +415,10 @@
+@@ -418,9 +418,10 @@
    // Back end: requantizer, Huffman encoder, packer, output band
    // ==========================================================================
  

@@ -22,7 +22,7 @@
    );
  
    // ==========================================================================
-@@ -381,7 +383,6 @@
+@@ -383,7 +385,6 @@
    logic [1:0]        coef_qout;
    logic [7:0]        coef_width;
    logic [7:0]        coef_height;
