@@ -2,9 +2,9 @@
 .. mends.rst        Stream, rate and reset mends and the new layouts
 .. ============================================================================
 
-========================================================
-Run Record: Stream, Rate and Reset Mends (f13, c06, d15)
-========================================================
+====================================================================
+Run Record: Stream, Rate and Reset Mends (f13 to f15, c06, c07, d15, d16)
+====================================================================
 
 Three faults of the RTL of every revision were mended in B0's RTL (and so
 B1's), C0's and D0's. The bench runs that show them are recorded in
@@ -34,10 +34,10 @@ waiting for the clear. Thirteen rated tiles at scale 1 went from 64.006 to
 64.011 cycles a block to 64.0000 at every rotation. The decoder's address
 stage was compared with Yosys's equivalence passes, registers as cut
 points: every bit of both table addresses and the window is unchanged. The
-fill writer costs 281 cells and 8 flops in C0. A third cause remains: at
-the held pairs the drained bank's read-back holds the fill writer, and 13
-tiles take 64.3466 cycles a counted block at 2 x 1/2 and 64.3168 at 1/2 x 2
-(``held_pair_rate`` in ``signoff/pending``).
+fill writer costs 281 cells and 8 flops in C0. A third cause remained: at
+the held pairs the drained bank's read-back held the fill writer, and 13
+tiles took 64.3466 cycles a counted block at 2 x 1/2 and 64.3168 at 1/2 x 2.
+Section 5 gives its mend.
 
 The other domain's reset indications were asynchronous synchronizer
 outputs that fed combinational logic sampled by flops of the receiving
@@ -224,3 +224,68 @@ base-layer XOR, the own checks of B0, B1 and D0 and the hand-off views of
 B0 and D0 were not run. No revision is signed off on the mended RTL. The
 next work renews the record of B0, B1 and D0 in the same way, mends the
 three misses above, and runs ``make signoff`` once with ``RECORD=1``.
+
+5 Held Pairs and the Next Layouts
+=================================
+
+The held run (tb/README.rst) timed 13 rated tiles at each held pair. The
+drained bank's read-back held the whole fill writer (``fill_hold``) for
+each block it read back, 7 to 10 cycles at a time, although the read-back
+already gave way to every fill write; the item queue filled and the
+decoder waited about 21 cycles a tile. Three versions of the mend were
+tried on B0's RTL with a trace of the decoder's and the fill writer's
+waits, in a copy of the tree outside the repository:
+
+* The read-back pauses only the row clears (``fill_clear_hold``), not the
+  coefficient writes. 2 x 1/2 at 90 and 270 degrees reached 64.0000;
+  1/2 x 2 at 0 and 180 degrees took 45,080 cycles (64.0341), since the
+  clears of the new tile stood still for about 60 cycles after each
+  switch and the first coefficient of row 8 waited for them.
+* Clears went on when the head coefficient waited for its row. 45,072
+  cycles (64.0227): the seven clears then came one a cycle while the
+  queue filled, and the decoder still waited 2 to 3 cycles a tile.
+* Clears go on while the group being cleared is at most one group of 8
+  rows past the last coefficient written, or the head coefficient lies in
+  that group or beyond it, or the tile's last item waits for the clears
+  to end; other clears wait while a held block is read back. 45,056
+  cycles (64.0000) at all four held pairs, and the trace showed no decoder
+  wait in the held run.
+
+The third is the present RTL (commit 7ddbc10, B1's patches moved by
+2c9dc87), written into section 5.3 of the specification. Sign-off's bench
+check with the held run in every level's run list (``--only bench``):
+
+=======  =====  ==================  ================
+Level    Runs   Held, 4 pairs       Bench time
+=======  =====  ==================  ================
+B0       14     64.0000 each        75 s
+B1       15     64.0000 each        81 s
+C0       15     64.0000 each        91 s
+D0       15     64.0000 each        89 s
+=======  =====  ==================  ================
+
+The ECO stage gained two sections for the misses of section 4. An SRAM
+input over 0.5 ns in the flow's extraction gets a buffer at its driver,
+for d15's mask pins (0.634 ns there, as in sign-off's extraction). Where
+the clk skew exceeds 0.55 ns, a delay buffer of the tree stage whose sinks
+all lie within 0.1 ns of the latest sink, and would stay 0.3 ns after the
+earliest without it, is taken out. On c06 the earliest sinks, 2.280 ns,
+are leaves of the decoder loop, which no ECO cell may delay, and the
+latest, 2.896 ns, a gated output band branch behind ``clk_delay_158``. The
+first ECO round on a copy of c06's extraction, with both sections, took
+three delay buffers out and buffered one SRAM input driver; its clock
+report read 0.512 ns of skew, and its setup slack -0.089 ns against
+-0.068 ns in c06's own first round. The second round was not run there.
+
+The view SDC check now accepts an end point that OpenSTA lists as
+unconstrained only where a port's maximum-delay path reaches it with slack
+of zero or more in both sessions. On c06's views it passed in func and
+shift at both corners, with the reset levels' first flops at 2.943 ns
+(``rst_n``) and 3.372 ns (``axil_rst_n``) of slack at the slow corner, and
+it failed on the same views with the reset ports' bound taken out of the
+SDC.
+
+Runs f15 (B0), c07 (C0) and d16 (D0) lay out the present RTL from
+synthesis, started together with ``make final THREADS=5``, ``make c0-final
+THREADS=4`` and ``make d0-final THREADS=5``. At the last commit of this
+record none had reached GDS; no sign-off run of them is recorded here.
