@@ -2,9 +2,9 @@
 .. mends.rst        Stream, rate and reset mends and the new layouts
 .. ============================================================================
 
-====================================================================
+=========================================================================
 Run Record: Stream, Rate and Reset Mends (f13 to f15, c06, c07, d15, d16)
-====================================================================
+=========================================================================
 
 Three faults of the RTL of every revision were mended in B0's RTL (and so
 B1's), C0's and D0's. The bench runs that show them are recorded in
