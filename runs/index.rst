@@ -251,4 +251,12 @@ d15    629d3e3  GDS after detailed routing  +0.045    0           +0.057     0  
                 resumed; sign-off run
                 stopped, electrical fails
                 (flow's extraction)
+f15    7ddbc10  B0 on the present RTL,      -0.173    -0.54       +0.034     0         n/a     not recorded   mends.rst
+                global route (flow's
+                report); in detailed
+                routing at the last commit
+c07    7ddbc10  C0 on the present RTL,      -0.620    -11.69      +0.076     0         n/a     not recorded   mends.rst
+                global route, as f15
+d16    7ddbc10  D0 on the present RTL,      -0.213    -1.13       +0.058     0         n/a     not recorded   mends.rst
+                global route, as f15
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================

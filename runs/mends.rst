@@ -287,5 +287,27 @@ SDC.
 
 Runs f15 (B0), c07 (C0) and d16 (D0) lay out the present RTL from
 synthesis, started together with ``make final THREADS=5``, ``make c0-final
-THREADS=4`` and ``make d0-final THREADS=5``. At the last commit of this
-record none had reached GDS; no sign-off run of them is recorded here.
+THREADS=4`` and ``make d0-final THREADS=5`` at commit 7ddbc10's sources,
+beside a local run of ``.ci/run`` on a clean clone of commit 2c9dc87, which
+passed its 13 steps in 1418 s (mutants of B0 and D0 with the one known
+survivor, ``wait_valid``). Their stage figures, the flow's own timing
+reports, were these:
+
+=======================  ============  ============  ============
+Stage                    f15 (B0)      c07 (C0)      d16 (D0)
+=======================  ============  ============  ============
+synthesized cells        62,410        53,538        53,803
+detailed placement       -0.561 ns     -0.266 ns     +0.184 ns
+post-tree repair         -0.095 ns     -0.361 ns     -0.237 ns
+global route, repaired   -0.173 ns     -0.620 ns     -0.213 ns
+hold at global route     +0.034 ns     +0.076 ns     +0.058 ns
+global-route overflow    0             0             0
+=======================  ============  ============  ============
+
+C0's worst paths at global route end in the resizer (``write_clipped``
+-0.62 ns, ``addend_a`` -0.56 ns), where c06 stood at -0.907 ns before its
+ECO stage reached +0.031 ns. D0's placement gate on d16 gave placed slack
++0.184 ns, DT0's address stage 4.898 ns, and DT1's 6.901 ns against the
+6.2 ns budget (``d0_placed_loop``). At the last commit of this record all
+three runs were in detailed routing; none had reached GDS, and no sign-off
+run, own check, ``make b1``, base-layer XOR or view of them has been made.
