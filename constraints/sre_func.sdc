@@ -92,11 +92,12 @@ set_output_delay {*}$host_clock -min 0.0 $host_test_out
 # ------------------------------------------------------------------------------
 
 # Each reset port reaches the clear pins of its own domain's two-stage
-# synchronizer and the first stage of its level synchronizer on clk, which
-# has no clear. Through the clear arcs it reaches only flops of its own
-# domain, since the flops that the other domain samples clear at clock
-# edges. The ports have no clock, so the bound replaces a port delay and
-# keeps their wires short.
+# synchronizer, the first stage of its level synchronizer on clk, which has
+# no clear, and the data pins of the flops in its own domain that send events
+# to the other one, which flip only while the port is high. Through the
+# clear arcs it reaches only flops of its own domain, since the flops that
+# the other domain samples clear at clock edges. The ports have no clock, so
+# the bound replaces a port delay and keeps their wires short.
 set_max_delay 4.0 -ignore_clock_latency -from $resets
 
 # Assertion has no clock edge, and a level synchronizer's first stage may go

@@ -344,13 +344,13 @@ F1    After ``rst_n``, the clk side grants    serious   The control unit sends n
       answered OKAY and changes the
       register.
 
-F2    A reset asserted inside the few         serious   None yet. A fix must keep either side from    listed open (README)
-      hundred picoseconds around an edge                acting on a request or answer launched
-      that sends a request (or an answer)               after the reset began, for example by
-      can give the request toggle and its               acting on each event only once the level
-      address or data different values, and             covers it, which lengthens every access and
-      the other side acts on it one edge                the 3-cycle hold of section 9. A
-      later, before the level clears it. A              zero-delay simulation cannot show the case.
+F2    A reset asserted inside the few         serious   Each event is taken into a flop at one edge   reset sampling check
+      hundred picoseconds around an edge                and sent at the next, with its payload        (Own Checks), resets
+      that sends a request (or an answer)               loaded from flops and its toggle flipping
+      can give the request toggle and its               only while the reset port is high. The
+      address or data different values, and             settings write and the table entry follow
+      the other side acts on it one edge                the same rule, and the hold of section 9
+      later, before the level clears it. A              grows to 6 clk cycles (10.2).
       table write can then land in another
       entry.
 

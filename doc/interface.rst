@@ -136,7 +136,7 @@ any other register access                                     OKAY
 ===========================================================  ==========================================
 
 A header and a grant that meet at one clk edge are resolved for the header.
-A header that arrives while a granted access is pending waits 3 clk cycles
+A header that arrives while a granted access is pending waits 6 clk cycles
 from the grant, then is accepted, so the tile sees the new value.
 
 A write of 1 to an ``ERROR`` bit at the edge at which the same error is

@@ -100,20 +100,27 @@ data cone of a flop             data input, enables, synchronous set or reset
                                 and the enable of every clock gate on its clock
                                 path, traced through logic to flop outputs,
                                 macro outputs and ports
+read by the other domain        its output reaches, through logic alone, the
+                                data cone of a flop or an SRAM input pin
+                                clocked in the other domain
 ==============================  ==============================================
 
 A flop is listed for P when its data cone contains a net asserted
 asynchronously by P and P does not clear it. A flop of P's home domain with
-no asynchronous clear or set is not listed, because the reset leaves such a
-data register as it is and the four-state check (``scripts/reset_x_check.py``)
-covers it. A flop that samples a reset port itself at its data input, as a
+no asynchronous clear or set is listed only where the other domain reads
+it, since a clear that reaches its data cone between edges can then split
+an event from its payload or put a glitch into the other domain. Elsewhere
+in the home domain the reset leaves such a data register as it is, and the
+four-state check (``scripts/reset_x_check.py``) covers it. A flop that samples a reset port itself at its data input, as a
 synchronizer of the port's level does, is not listed either, since the port
 is not a net asserted by P. The script counts such flops for each port.
 
 Operators other than bitwise logic, multiplexers and adders take every input
 bit for every output bit, so a listed register can be wider than its logic
-needs, and none is missed. Only flops are listed, so the inputs of the SRAM
-macros are not checked.
+needs, and none is missed. Each SRAM input pin belongs to the clock pin
+with the longest shared name prefix, and pins of a tied clock (the BIST
+port) are left out. Only flops are listed, so an SRAM input of the home
+domain that samples such a net is not checked.
 
 The check runs on one or more design descriptions. B1's sources must be
 built first.
@@ -124,8 +131,8 @@ built first.
    scripts/reset_sampling.py --design design.json design_b1.json design_c0.json design_d0.json
 
 For each listed register it prints the reset port, the register with its
-listed bits, its domain, the ports that clear it and one sampled net that
-causes the listing, and then the count of each port for each revision. The
+listed bits, its domain, the ports that clear it, the other domain where it
+is read and one sampled net that causes the listing, and then the count of each port for each revision. The
 wrapper, the Yosys log, the netlist and the listing of each revision are
 written to ``build/reset_sampling/<description>/``. The exit code is 0 when
 nothing is listed and 1 when a register is listed. It is 2 when a revision

@@ -445,7 +445,7 @@ or write of a table (limit registers, DT0, DT1, EC and QT), need a grant from
 the clk domain. The clk domain decides a grant at a clk edge. It grants only
 when the engine is idle, the clk domain is out of reset and no header is
 accepted at the same edge. A header waits while a granted access is pending,
-which lasts 3 clk cycles from the grant. An access that is not granted
+which lasts 6 clk cycles from the grant. An access that is not granted
 completes with SLVERR, changes nothing and sets ``ERROR.REFUSED``. A granted
 write is answered after it is performed, and a granted read with its data.
 
@@ -481,8 +481,16 @@ file's view of the clk domain in reset (``STATUS.CORE_RESET``). The level of
 ``axil_rst_n`` holds headers at the input and clears the settings
 (``SCALE_ROT`` and ``PLANEp``). Every flop at either end of a crossing
 between the domains has no clear pin and is cleared at the clock edges at
-which either level is asserted. ``STATUS.BUSY`` has no clear pin either,
-and falls at the first ``clk`` edge of ``rst_n``. The two ends of a
+which either level is asserted. The flops that the other domain reads
+sample only flops without a clear and the reset port itself. Each event is
+taken into a flop at one edge and sent at the next, where its payload loads
+from flops and its toggle flips only while the sending domain's reset port
+is high, so a clear that reaches the event's sources between edges can't
+split an event from its payload, and no event leaves once that reset has
+begun. A settings write is taken into a flop in the same way before the
+settings load. ``STATUS.BUSY`` has no clear pin either, follows the engine's
+busy flag one ``clk`` edge later, and falls at the first ``clk`` edge of
+``rst_n``. The two ends of a
 crossing clear at different edges, so toggle events are masked while
 either level is asserted. A reset of one domain alone therefore neither
 loses nor invents an event. ``test_mode`` bypasses all four synchronizers.

@@ -4,7 +4,7 @@
 
 --- a/rtl/sre.sv
 +++ b/rtl/sre.sv
-@@ -418,9 +418,10 @@
+@@ -420,9 +420,10 @@
    // Back end: requantizer, Huffman encoder, packer, output band
    // ==========================================================================
  

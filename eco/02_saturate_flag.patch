@@ -12,7 +12,7 @@
  
    sre_regfile u_regfile (
      .clk                 (axil_clk),
-@@ -148,7 +149,8 @@
+@@ -149,7 +150,8 @@
      .answer_data         (answer_data),
      .engine_busy         (engine_busy),
      .decode_error_toggle (decode_error_toggle),
@@ -22,7 +22,7 @@
    );
  
    // ==========================================================================
-@@ -383,7 +385,6 @@
+@@ -385,7 +387,6 @@
    logic [1:0]        coef_qout;
    logic [7:0]        coef_width;
    logic [7:0]        coef_height;
@@ -32,7 +32,7 @@
      .clk              (clk),
 --- a/rtl/sre_regfile.sv
 +++ b/rtl/sre_regfile.sv
-@@ -39,7 +39,8 @@
+@@ -40,7 +40,8 @@
    input  logic [31:0] answer_data,
    input  logic        engine_busy,
    input  logic        decode_error_toggle,
@@ -42,7 +42,7 @@
  );
  
    // ==========================================================================
-@@ -306,19 +307,11 @@
+@@ -323,19 +324,11 @@
    logic       encode_seen;
    (* keep *) logic decode_event;
    (* keep *) logic encode_event;
@@ -63,7 +63,7 @@
    always_ff @(posedge clk) begin
      if (cross_clear) begin
        decode_seen <= 1'b0;
-@@ -338,7 +331,8 @@
+@@ -355,7 +348,8 @@
  
    // Error flags, a set wins over a clear at the same edge
    assign error_set     = {encode_event, refused, decode_event};
@@ -73,7 +73,7 @@
    assign error_next    = (error_flags & ~error_clear) | error_set;
    assign mask_write    = write_done & !write_error & write_is_mask;
    assign irq_mask_next = mask_write ? w_data[2:0] : irq_mask;
-@@ -355,6 +349,18 @@
+@@ -372,6 +366,18 @@
      end
    end
  
@@ -90,5 +90,5 @@
 +  end
 +
    // Settings, written when the clk domain grants. The clk domain samples
-   // them, so they clear at clock edges on the level of axil_rst_n.
-   always_ff @(posedge clk) begin
+   // them, so they clear at clock edges on the level of axil_rst_n. The write
+   // is taken into settings_due first, since waiting clears between edges.

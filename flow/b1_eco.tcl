@@ -323,7 +323,7 @@ set flag_hook   [find_inst u_regfile.u_saturate_flag.u_cell]
 set enable_hook [find_inst u_regfile.u_saturate_enable.u_cell]
 set flag_net    [pin_net $flag_hook $tie_low_pin]
 set enable_net  [pin_net $enable_hook $tie_low_pin]
-set data_bit    [find_net {request_data[0]}]
+set data_bit    [find_net {u_regfile.w_data[0]}]
 set mask_bit    [find_net {u_regfile.irq_mask[0]}]
 set error_bit   [find_net {u_regfile.error_flags[0]}]
 
@@ -361,7 +361,7 @@ foreach iterm [$error_gate getITerms] {
   }
 }
 if {$clear_strobe eq ""} {
-  stop "no NAND of request_data\[0\] ahead of u_regfile.error_next\[0\]"
+  stop "no NAND of u_regfile.w_data\[0\] ahead of u_regfile.error_next\[0\]"
 }
 
 # The two spare groups on axil_clk nearest to the hooks give the cells
@@ -395,9 +395,9 @@ if {[driver $saturated] eq "NULL"} {
   stop "u_transform.u_resizer.saturated_net has no driver"
 }
 
-# Write data bit 8 is used only in the clk domain, and the saturation input
-# comes from the resizer, so both are relayed to the flag group
-set data_net  [relay {*}[nearest_copy [find_net {request_data[8]}] $flag_place] $flag_place b1_saturate_data saturate]
+# Write data bit 8 and the saturation input come from other parts of the
+# block, so both are relayed to the flag group
+set data_net  [relay {*}[nearest_copy [find_net {u_regfile.w_data[8]}] $flag_place] $flag_place b1_saturate_data saturate]
 set saturated [relay $saturated [centre [[driver $saturated] getInst]] $flag_place b1_saturate_set saturate]
 
 # Flag: next = saturated | (flag & ~(clear & data[8])), as a mux that

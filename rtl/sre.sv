@@ -116,6 +116,7 @@ module sre
   sre_regfile u_regfile (
     .clk                 (axil_clk),
     .rst_n               (axil_own_rst_n),
+    .port_rst_n          (axil_rst_n),
     .cross_clear         (cross_clear),
     .core_in_reset       (core_in_reset),
     .regfile_in_reset    (regfile_in_reset),
@@ -191,6 +192,7 @@ module sre
   sre_ctrl u_ctrl (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .port_rst_n          (rst_n),
     .cross_clear         (cross_clear),
     .regfile_in_reset    (regfile_in_reset),
     .scale_rotate        (scale_rotate),

@@ -835,12 +835,16 @@ module sre_resizer
   );
 
   // Saturation flag, held two cycles for the axil_clk side. The register
-  // file samples it, so it has no clear pin, and it empties within two clk
-  // edges of rst_n since write_clipped is cleared.
+  // file samples it, so it has no clear pin, and it empties within three clk
+  // edges of rst_n since write_clipped is cleared. clipped_taken keeps a
+  // clear that reaches write_clipped near an edge out of the flops that the
+  // other domain reads.
+  logic       clipped_taken;
   logic [1:0] saturated_q;
 
   always_ff @(posedge clk) begin
-    saturated_q <= {saturated_q[0], write_clipped};
+    clipped_taken <= write_clipped;
+    saturated_q   <= {saturated_q[0], clipped_taken};
   end
 
   (* keep *) logic saturated_net;

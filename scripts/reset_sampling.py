@@ -629,6 +629,52 @@ def analyse(netlist):
             raise TraceError(f"gated clock {netlist.net_name(bit)} in a data cone")
         return {}
 
+    # Inputs of the memories, sampled at their clock
+    macro_inputs = {}
+    for name, cell in netlist.cells.items():
+        if netlist.roles.get(name) != "macro":
+            continue
+        directions = cell["port_directions"]
+        clocks = [pin for pin in cell["connections"] if directions[pin] == "input" and pin.upper().endswith("CLK")]
+        if not clocks:
+            raise TraceError(f"memory {name} has no clock pin")
+
+        # Each pin belongs to the clock pin with the longest shared prefix
+        # (A_CLK, A_BIST_CLK, B_CLK)
+        for pin, bits in cell["connections"].items():
+            if directions[pin] != "input" or pin in clocks:
+                continue
+            owners = [clock for clock in clocks if pin.startswith(clock[:-3])] if len(clocks) > 1 else clocks
+            if not owners:
+                raise TraceError(f"memory {name}: no clock pin for pin {pin}")
+            owners.sort(key=len, reverse=True)
+            if len(owners) > 1 and len(owners[0]) == len(owners[1]):
+                raise TraceError(f"memory {name}: no single clock pin for pin {pin}")
+
+            # A tied clock (the BIST port) samples nothing
+            if netlist.value(cell["connections"][owners[0]][0]) is not None:
+                continue
+            domain, _ = clock_domain(netlist, cell["connections"][owners[0]][0], name)
+            macro_inputs.setdefault(domain, []).extend(bits)
+
+    # Flops read by the other domain through logic alone
+    for domain in netlist.clocks:
+        def crossing_leaf(bit, driver, domain=domain):
+            if driver is not None and driver[0] == "flop" and by_q[bit]["domain"] != domain:
+                return {bit: True}
+            return {}
+
+        memo = {}
+        for node in nodes:
+            if node["domain"] != domain:
+                continue
+            for bit, _ in node["sampled"]:
+                for source in trace(netlist, bit, crossing_leaf, memo):
+                    by_q[source].setdefault("read_by", set()).add(domain)
+        for bit in macro_inputs.get(domain, []):
+            for source in trace(netlist, bit, crossing_leaf, memo):
+                by_q[source].setdefault("read_by", set()).add(domain)
+
     memo = {}
     listed = []
     for node in nodes:
@@ -640,7 +686,11 @@ def analyse(netlist):
         for port in resets:
             if port not in found or port in node["cleared"]:
                 continue
-            if node["domain"] == HOME[port] and not node["asynchronous"]:
+
+            # A flop of the reset's own domain without a clear is listed only
+            # where the other domain reads it, since a clear that reaches its
+            # input between edges can then split an event from its payload
+            if node["domain"] == HOME[port] and not node["asynchronous"] and not node.get("read_by"):
                 continue
             listed.append((port, node, found[port]))
     return nodes, listed
@@ -668,18 +718,20 @@ def group(nodes, listed, resets):
     by_q = {node["q"]: node for node in nodes}
     groups = {}
     for port, node, (source, route) in listed:
-        key = (port, node["register"], node["domain"], tuple(sorted(node["cleared"])))
+        key = (port, node["register"], node["domain"], tuple(sorted(node["cleared"])),
+               tuple(sorted(node.get("read_by", ()))))
         entry = groups.setdefault(key, dict(bits=[], width=node["width"], source=source, route=route))
         entry["bits"].append(node["bit"])
     rows = []
-    for (port, register, domain, cleared), entry in groups.items():
+    for (port, register, domain, cleared, readers), entry in groups.items():
         flop = register if entry["width"] == 1 else f"{register}[{ranges(entry['bits'])}]"
         source = by_q[entry["source"]]
         sampled = source["register"] if source["width"] == 1 else f"{source['register']}[{source['bit']}]"
         if entry["route"]:
             sampled += f" (through the {entry['route']})"
         rows.append(dict(port=port, flop=flop, bits=len(entry["bits"]), domain=domain,
-                         cleared=", ".join(cleared) or "none", sampled=sampled))
+                         cleared=", ".join(cleared) or "none", sampled=sampled,
+                         readers=", ".join(other for other in readers if other != domain) or "none"))
     rows.sort(key=lambda row: (resets.index(row["port"]),
                                [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", row["flop"])]))
     return rows
@@ -719,9 +771,9 @@ def check(design_path, output):
 
     rows = group(nodes, listed, netlist.resets)
     if rows:
-        header = ["reset", "flop", "bits", "domain", "cleared by", "sampled net"]
+        header = ["reset", "flop", "bits", "domain", "cleared by", "read by", "sampled net"]
         lines += table(header, [[row["port"], row["flop"], str(row["bits"]), row["domain"],
-                                 row["cleared"], row["sampled"]] for row in rows])
+                                 row["cleared"], row["readers"], row["sampled"]] for row in rows])
     counts = {}
     for port in netlist.resets:
         chosen = [row for row in rows if row["port"] == port]

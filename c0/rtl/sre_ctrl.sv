@@ -7,6 +7,7 @@ module sre_ctrl
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic        cross_clear,
   input  logic        regfile_in_reset,
@@ -85,8 +86,9 @@ module sre_ctrl
   logic       access_write;
   logic [1:0] access_step;
   logic       access_finish;
-  logic [1:0] hold_count;
+  logic [2:0] hold_count;
   logic       grant_pending;
+  logic       engine_active;
   logic       grant;
   logic       refuse;
 
@@ -94,25 +96,25 @@ module sre_ctrl
   // asserted, and a toggle is no event meanwhile
   assign request_new   = (request_toggle ^ request_seen) & !cross_clear;
 
-  assign grant_pending = access_busy | (hold_count != 2'd0);
+  assign grant_pending = access_busy | (hold_count != 3'd0);
   assign header_accept = header_valid & !next_valid & !regfile_in_reset & !grant_pending;
 
   // A header and a grant at the same edge are resolved for the header
-  assign grant         = request_new & !engine_busy & !header_accept & !grant_pending;
+  assign grant         = request_new & !engine_active & !header_accept & !grant_pending;
   assign refuse        = request_new & !grant;
   assign access_finish = access_busy & (access_write ? (access_step == 2'd0) : (access_step == 2'd2));
 
-  // Headers wait 3 cycles from every grant, so a tile sees a granted setting
+  // Headers wait 6 cycles from every grant, so a tile sees a granted setting
   always_ff @(posedge clk) begin
     if (cross_clear) begin
       request_seen <= 1'b0;
-      hold_count   <= 2'd0;
+      hold_count   <= 3'd0;
     end else begin
       request_seen <= request_toggle;
       if (grant) begin
-        hold_count <= 2'd2;
-      end else if (hold_count != 2'd0) begin
-        hold_count <= hold_count - 2'd1;
+        hold_count <= 3'd5;
+      end else if (hold_count != 3'd0) begin
+        hold_count <= hold_count - 3'd1;
       end
     end
   end
@@ -147,7 +149,7 @@ module sre_ctrl
       host_limit_write <= 1'b0;
     end else begin
       access_busy      <= (access_busy & !access_finish) | table_grant;
-      access_write     <= table_grant ? request_write : access_write;
+      access_write     <= access_busy ? access_write : request_write;
       access_step      <= table_grant ? 2'd0 : (access_step + {1'b0, access_busy});
       host_active      <= (host_active & !access_finish) | table_grant;
       host_dt0_read    <= table_grant & request_is_dt0 & !request_write;
@@ -162,7 +164,9 @@ module sre_ctrl
     end
   end
 
-  // Entry and limit index, held to the end of the access
+  // Entry and limit index, held to the end of the access. They follow the
+  // request while no access runs rather than load on the grant, which rst_n
+  // can make glitch between edges, so a write never meets a stale entry.
   always_ff @(posedge clk) begin
     if (cross_clear) begin
       select_dt0         <= 1'b0;
@@ -172,7 +176,7 @@ module sre_ctrl
       select_upper       <= 1'b0;
       host_table_address <= 9'd0;
       host_limit_index   <= 5'd0;
-    end else if (table_grant) begin
+    end else if (!access_busy) begin
       select_dt0         <= request_is_dt0;
       select_dt1         <= request_is_dt1;
       select_ec          <= request_is_ec;
@@ -223,16 +227,27 @@ module sre_ctrl
 
   assign answer_now = refuse | (grant & !request_is_table) | access_finish;
 
-  // No answer leaves once rst_n is asserted. The register file sees that
-  // reset only as its level, some edges later, and then answers every open
-  // access SLVERR, so nothing granted in between is reported as done.
+  // The answer is taken into answer_due and sent at the next edge, where
+  // the grant flag loads from a flop and the toggle flips only while the
+  // rst_n port is high. No answer leaves once rst_n is asserted. The
+  // register file sees that reset only as its level, some edges later, and
+  // then answers every open access SLVERR.
+  logic answer_due;
+  logic answer_refused;
+
   always_ff @(posedge clk) begin
     if (cross_clear) begin
+      answer_due     <= 1'b0;
+      answer_refused <= 1'b0;
       answer_toggle  <= 1'b0;
       answer_granted <= 1'b0;
-    end else if (answer_now && rst_n) begin
-      answer_toggle  <= ~answer_toggle;
-      answer_granted <= !refuse;
+    end else begin
+      answer_due     <= answer_now;
+      answer_refused <= refuse;
+      answer_toggle  <= answer_toggle ^ (answer_due & port_rst_n);
+      if (answer_due) begin
+        answer_granted <= !answer_refused;
+      end
     end
   end
 
@@ -241,17 +256,19 @@ module sre_ctrl
   // ==========================================================================
 
   sre_pulse_toggle u_decode_error (
-    .clk    (clk),
-    .clear  (cross_clear),
-    .pulse  (decode_error),
-    .toggle (decode_error_toggle)
+    .clk        (clk),
+    .port_rst_n (port_rst_n),
+    .clear      (cross_clear),
+    .pulse      (decode_error),
+    .toggle     (decode_error_toggle)
   );
 
   sre_pulse_toggle u_encode_error (
-    .clk    (clk),
-    .clear  (cross_clear),
-    .pulse  (encode_error),
-    .toggle (encode_error_toggle)
+    .clk        (clk),
+    .port_rst_n (port_rst_n),
+    .clear      (cross_clear),
+    .pulse      (encode_error),
+    .toggle     (encode_error_toggle)
   );
 
   // ==========================================================================
@@ -317,11 +334,17 @@ module sre_ctrl
     end
   end
 
-  // The register file reads the busy flag, so it has no clear pin. During
-  // rst_n every term of tiles_next is cleared, and the flag falls at the
-  // first clk edge.
+  // During rst_n every term of tiles_next is cleared, and the flag falls at
+  // the first clk edge
   always_ff @(posedge clk) begin
-    engine_busy <= tiles_next != 4'd0;
+    engine_active <= tiles_next != 4'd0;
+  end
+
+  // The register file reads the busy flag, so it has no clear pin and
+  // follows engine_active one edge later, falling at the first clk edge of
+  // the rst_n port
+  always_ff @(posedge clk) begin
+    engine_busy <= engine_active & port_rst_n;
   end
 
 endmodule

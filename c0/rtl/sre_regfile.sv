@@ -5,6 +5,7 @@
 module sre_regfile (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic        cross_clear,
   input  logic        core_in_reset,
@@ -178,6 +179,8 @@ module sre_regfile (
   logic        start_write;
   logic        start_read;
   logic        send_request;
+  logic        launch;
+  logic        launch_write;
   logic        write_error;
   logic        read_error;
   logic [31:0] read_value;
@@ -203,20 +206,20 @@ module sre_regfile (
 
     if (waiting) begin
       if (core_in_reset) begin
-        write_done  = request_write;
-        read_done   = !request_write;
+        write_done  = launch_write;
+        read_done   = !launch_write;
         write_error = 1'b1;
         read_error  = 1'b1;
         read_value  = '0;
         refused     = 1'b1;
       end else if (answer_event) begin
-        write_done     = request_write;
-        read_done      = !request_write;
+        write_done     = launch_write;
+        read_done      = !launch_write;
         write_error    = !answer_granted;
         read_error     = !answer_granted;
         read_value     = answer_granted ? answer_data : '0;
         refused        = !answer_granted;
-        settings_write = answer_granted & request_write;
+        settings_write = answer_granted & launch_write;
       end
     end else if (start_write) begin
       write_done = 1'b1;
@@ -251,23 +254,39 @@ module sre_regfile (
 
   // Request to the clk domain and answer flag. They clear at clock edges,
   // together with the clk end of the crossing.
+
+  // A request is taken into launch at one edge and sent at the next, where
+  // the payload loads from flops alone and the toggle flips only while the
+  // axil_rst_n port is high. A clear that reaches send_request between edges
+  // then cannot split the toggle from its payload, and nothing leaves once
+  // the reset has begun. launch_write keeps the kind of the open access.
   always_ff @(posedge clk) begin
     if (cross_clear) begin
+      launch          <= 1'b0;
+      launch_write    <= 1'b0;
       request_toggle  <= 1'b0;
       request_write   <= 1'b0;
       request_address <= '0;
       answer_seen     <= 1'b0;
     end else begin
-      request_toggle <= request_toggle ^ send_request;
+      launch         <= send_request;
+      launch_write   <= send_request ? start_write : launch_write;
+      request_toggle <= request_toggle ^ (launch & port_rst_n);
       answer_seen    <= answer_toggle;
-      if (send_request) begin
-        request_write   <= start_write;
-        request_address <= start_write ? {aw_address, 2'b00} : {ar_address, 2'b00};
+      if (launch) begin
+        request_write   <= launch_write;
+        request_address <= launch_write ? {aw_address, 2'b00} : {ar_address, 2'b00};
       end
     end
   end
 
-  assign request_data = w_data;
+  sre_gated_register #(.WIDTH(32)) u_request_data (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (launch),
+    .data    (w_data),
+    .value   (request_data)
+  );
 
   // Responses
   always_ff @(posedge clk or negedge rst_n) begin
@@ -367,18 +386,25 @@ module sre_regfile (
   end
 
   // Settings, written when the clk domain grants. The clk domain samples
-  // them, so they clear at clock edges on the level of axil_rst_n.
+  // them, so they clear at clock edges on the level of axil_rst_n. The write
+  // is taken into settings_due first, since waiting clears between edges.
+  logic settings_due;
+
   always_ff @(posedge clk) begin
     if (regfile_in_reset) begin
+      settings_due   <= 1'b0;
       scale_rotate   <= 6'd0;
       plane_settings <= 24'd0;
-    end else if (settings_write) begin
-      if (write_is_scale) begin
-        scale_rotate <= w_data[5:0];
-      end
-      for (int p = 0; p < 4; p++) begin
-        if (write_is_plane[p]) begin
-          plane_settings[6*p +: 6] <= {w_data[5:4], 2'b00, w_data[1:0]};
+    end else begin
+      settings_due <= settings_write;
+      if (settings_due) begin
+        if (write_is_scale) begin
+          scale_rotate <= w_data[5:0];
+        end
+        for (int p = 0; p < 4; p++) begin
+          if (write_is_plane[p]) begin
+            plane_settings[6*p +: 6] <= {w_data[5:4], 2'b00, w_data[1:0]};
+          end
         end
       end
     end
