@@ -294,12 +294,15 @@ block ``63 - b``, which the first row pair has freed, so every block still
 held when the bank is released lies at rows 256 to 511. The bank is
 released once the read-back has reached the tile's last row pair. The fill
 writer of the next tile pauses for each cycle that a held row write needs
-the port. It needs the port for each coefficient, and for a row clear only
-while the next coefficient lies in the group of 8 rows being cleared or
-beyond it, or the tile's end waits for the clears, so that clears further
-ahead wait while a held block is read back. It clears rows 256 to 511 only after the last of
-them has been read back. Neither the order of the passes nor their rounding
-changes.
+the port. It clears no row from the start of its tile until the first block
+still held in that bank has been read back, since that block is due
+soonest. While a held block is read back, the writer needs the port for
+each coefficient, and for a row clear only while the group of 8 rows being
+cleared is not past the group of the last coefficient written, while the
+next coefficient lies in that group or beyond it, or while the tile's end
+waits for the clears. Other clears wait for the read-back. The writer
+clears rows 256 to 511 only after the last of them has been read back.
+Neither the order of the passes nor their rounding changes.
 
 The rotator holds three output blocks, one in each of its slots. The last
 pass of a job whose blocks are not held starts as soon as the resizer can

@@ -109,6 +109,8 @@ module sre_fill_writer (
   logic        clear_skip;
   logic        clear_wanted;
   logic [5:0]  written_group;
+  logic        first_readback;
+  logic        readback_started;
   logic        do_start;
   logic        do_coef;
   logic        do_row;
@@ -124,13 +126,12 @@ module sre_fill_writer (
   assign row_ahead    = rows_ahead[head_row[2:0]];
   assign clear_skip   = opened && !clears_done && rows_ahead[clear_row[2:0]];
 
-  // A clear is wanted while the group being cleared is at most one group
-  // of 8 rows past the last coefficient written, while the head coefficient
-  // lies in that group or beyond it, and while the tile's last item waits
-  // for the clears to end. Clears further ahead leave the port to a held
-  // block's read-back.
+  // A clear is wanted while the group being cleared is not past the group
+  // of the last coefficient written, while the head coefficient lies in that
+  // group or beyond it, and while the tile's last item waits for the clears
+  // to end. Clears further ahead leave the port to a held block's read-back.
   assign clear_wanted = opened
-                     && ({1'b0, clear_row[8:3]} <= {1'b0, written_group} + 7'd1
+                     && (clear_row[8:3] <= written_group
                       || (head_valid && !head_abort
                           && (head_coef && !head_written ? head_row[8:3] >= clear_row[8:3] : head_last)));
 
@@ -138,9 +139,12 @@ module sre_fill_writer (
   // the row is not cleared yet, the coefficient is written with zeros in the
   // other lanes, which clears the row as well. Further ahead it waits. The
   // drain side pauses the writer for its held row writes, pauses the clears
-  // that no coefficient waits for while it reads a held block back, and
-  // keeps the upper half uncleared while blocks of the last tile are held
-  // there.
+  // that are not wanted while it reads a held block back, and keeps the
+  // upper half uncleared while blocks of the last tile are held there.
+  // While the bank still holds blocks of the last tile, no row is cleared
+  // until the first of them has been read back. That block is due soonest,
+  // and with the coefficient writes alone on the port its read-back takes
+  // the same cycles at every tile switch.
   always_comb begin
     do_start = 1'b0;
     do_coef  = 1'b0;
@@ -165,17 +169,20 @@ module sre_fill_writer (
     end
     do_row   = do_coef && !row_cleared && !row_ahead;
     do_clear = opened && !clears_done && !clear_skip && !do_coef && !do_done && !do_abort && !fill_hold
-            && !(fill_clear_hold && !clear_wanted) && !(fill_upper_hold && clear_row[8]);
+            && !(fill_clear_hold && !clear_wanted) && !(first_readback && fill_upper_hold)
+            && !(fill_upper_hold && clear_row[8]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      opened        <= 1'b0;
-      settle        <= 1'b0;
-      head_written  <= 1'b0;
-      clear_row     <= '0;
-      rows_ahead    <= '0;
-      written_group <= '0;
+      opened           <= 1'b0;
+      settle           <= 1'b0;
+      head_written     <= 1'b0;
+      clear_row        <= '0;
+      rows_ahead       <= '0;
+      written_group    <= '0;
+      first_readback   <= 1'b0;
+      readback_started <= 1'b0;
     end else begin
       if (do_start) begin
         opened    <= 1'b1;
@@ -201,6 +208,20 @@ module sre_fill_writer (
         end
       end
       settle <= do_done || do_abort;
+
+      // First read-back from the bank
+      if (do_start) begin
+        first_readback   <= 1'b1;
+        readback_started <= 1'b0;
+      end else begin
+        if (fill_clear_hold) begin
+          readback_started <= 1'b1;
+        end
+        if (readback_started && !fill_clear_hold) begin
+          first_readback <= 1'b0;
+        end
+      end
+
       if (pop) begin
         head_written <= 1'b0;
       end else if (do_coef) begin
