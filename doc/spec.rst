@@ -490,7 +490,9 @@ taken into a flop at one edge and sent at the next, where its payload loads
 from flops and its toggle flips only while the sending domain's reset port
 is high, so a clear that reaches the event's sources between edges can't
 split an event from its payload, and no event leaves once that reset has
-begun. A settings write is taken into a flop in the same way before the
+begun. An event that has not left when the port falls is lost. The
+receiving domain takes an event at its first clock edge after the one at
+which the event leaves. A settings write is taken into a flop in the same way before the
 settings load. ``STATUS.BUSY`` has no clear pin either, follows the engine's
 busy flag one ``clk`` edge later, and falls at the first ``clk`` edge of
 ``rst_n``. The two ends of a

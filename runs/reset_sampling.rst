@@ -169,11 +169,80 @@ C0        10054, 170       970, 24           0                0                0
 D0        10207, 170       970, 24           0                0                0
 ========  ===============  ================  ===============  ===============  =========
 
-5 Not Checked
+5 Flops Read by the Other Domain
+===============================
+
+The rule of section 4 passed a flop of a reset's own domain that has no
+clear pin, since that reset leaves a data register as it is. A crossing
+flop is such a flop, and where its data cone holds a net that its own reset
+clears between edges, an assertion near an edge can give the toggle and its
+payload different values, or a glitch, which the other domain then acts on.
+The rule now also lists a flop of the reset's own domain without a clear
+whose output the other domain reads through logic alone, in the data cone
+of one of its flops or at an SRAM input clocked there (Own Checks, Reset
+Sampling Check). The check was run with the script of commit dc7d9ec on the
+RTL of commit b817c8d, before the crossing mend, and again on that of commit
+eaec08b, after ``make b1_rtl`` each time, with the command of section 1.
+It failed on the earlier RTL in 26 s and passed on the later one in 26 s.
+
+========  ===============  ===============  ===============  ===============
+Revision  Flop bits        Listed before,   Listed before,   Listed after
+          after (clk,      ``rst_n``        ``axil_rst_n``   (both ports)
+          axil_clk)
+========  ===============  ===============  ===============  ===============
+B0        10062, 203       5 (5 bits)       6 (78 bits)      0
+B1        10062, 205       6 (6 bits)       6 (78 bits)      0
+C0        10070, 205       6 (6 bits)       6 (78 bits)      0
+D0        10223, 205       6 (6 bits)       6 (78 bits)      0
+========  ===============  ===============  ===============  ===============
+
+The listing of C0 before the mend was the following. B0 lacks only the
+saturation flag, which its register file does not read, and names the W
+word ``u_regfile.w_data`` where C0 keeps it behind a clock gate.
+
+.. code-block:: text
+
+   reset       flop                                  bits  domain    cleared by  read by   sampled net
+   rst_n       u_ctrl.answer_granted                 1     clk       none        axil_clk  u_front.u_stream_in.header_valid
+   rst_n       u_ctrl.answer_toggle                  1     clk       none        axil_clk  u_front.u_stream_in.header_valid
+   rst_n       u_ctrl.engine_busy                    1     clk       none        axil_clk  u_ctrl.tiles_in_flight[0]
+   rst_n       u_ctrl.u_decode_error.toggle          1     clk       none        axil_clk  u_front.u_stream_in.decode_error
+   rst_n       u_ctrl.u_encode_error.toggle          1     clk       none        axil_clk  u_back.u_huff_enc.encode_error
+   rst_n       u_transform.u_resizer.saturated_q[0]  1     clk       none        axil_clk  u_transform.u_resizer.write_clipped
+   axil_rst_n  u_regfile.plane_settings[23:0]        24    axil_clk  none        clk       u_regfile.waiting
+   axil_rst_n  u_regfile.request_address[15:2]       14    axil_clk  none        clk       u_regfile.waiting
+   axil_rst_n  u_regfile.request_toggle              1     axil_clk  none        clk       u_regfile.waiting
+   axil_rst_n  u_regfile.request_write               1     axil_clk  none        clk       u_regfile.waiting
+   axil_rst_n  u_regfile.scale_rotate[5:0]           6     axil_clk  none        clk       u_regfile.waiting
+   axil_rst_n  u_regfile.u_write_data.value[32:1]    32    axil_clk  none        clk       u_regfile.s_axil_wready (through the enable of clock gate u_regfile.u_write_data.u_gate.u_cell)
+
+The mend (commit dc7d9ec) takes each event into a flop without a clear at
+one edge and sends it at the next. The payload (``request_write``,
+``request_address``, a new copy of the W word in ``request_data``, and
+``answer_granted``) loads from flops there, and the toggle flips only while
+the sending domain's reset port is high. The error toggles take their pulse
+into a flop first and are gated by the port alike. ``STATUS.BUSY`` follows
+the engine's busy flag one edge later, gated by the port, the settings write
+is taken into ``settings_due`` before the settings load, and the saturation
+flag takes ``write_clipped`` through ``clipped_taken``. The five flops that
+now sample each reset port are these toggles and ``STATUS.BUSY`` for
+``rst_n``, and the request toggle for ``axil_rst_n``, beside the first
+stage of each level synchronizer. The reset ports reach them within their
+4.0 ns bound, with 1.46 ns to spare on ``answer_toggle`` at D0's detailed
+placement (run d17).
+
+By reasoning, the grant in the clk domain can glitch in the same way when
+``rst_n`` clears an accepted header between edges, and a table write pulse
+could then meet an entry index loaded for an earlier access. The entry, its
+kind and the table select now follow the request while no access runs, in
+place of loading on the grant. The check does not list this case, since
+those flops feed only memories of their own domain.
+
+6 Not Checked
 =============
 
-The inputs of the SRAM macros are not checked, since the rule lists only
-flops. Operators other than bitwise logic, multiplexers and adders take every
+The inputs of the SRAM macros in a reset's own domain are not checked,
+since the rule lists only flops. Operators other than bitwise logic, multiplexers and adders take every
 input bit for every output bit, so a listed register can show more bits than
 its logic reaches. No row was confirmed in simulation, and none of the rows
 was judged for whether its sampling can change a result, since the rule
