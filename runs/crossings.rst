@@ -127,6 +127,15 @@ placement) read these lines:
    pass  dt0 address stage takes 4.796 ns, at most 6.20
    FAIL  dt1 address stage takes 7.392 ns, at most 6.20
 
+Detailed routing ended with no violation on all three runs, after
+about 3 h 20 min beside each other and beside two local CI runs. On f16's
+extraction, before the ECO stage, the flow read -0.828 ns of setup and
+-0.117 ns of hold, and DT1's address stage had -0.614 ns of slack. At the
+last commit of this record f16 was in its first ECO round and c08 and d17
+in their antenna and extraction stages. None had reached GDS, and no
+``make b1``, base-layer XOR, sign-off run, own check on the layout or view
+has been made on them.
+
 The one failing end point at D0's placement was ``write_clipped``. The
 reset ports reach the flops that now sample them well within their 4.0 ns
 bound, ``answer_toggle`` with 1.458 ns to spare on d17's placement.
@@ -148,4 +157,20 @@ levels:
 The first is new. Without the port's gate the decode error toggle still
 flips in the clk cycle after ``rst_n`` falls, and the register file records
 the error, since it sees the reset only as its level some edges later. No
-run of the bench asserted ``rst_n`` in that cycle.
+run of the bench asserted ``rst_n`` in that cycle. The resets run now
+times a decode error without reset, twice alike, at both clk phases, and
+requires that ``rst_n`` falling after edge A-3, where irq rises at edge A,
+leaves ``ERROR`` at 0 and irq low, and that after edge A the error is
+recorded (commit a4917c8). B0 and D0 pass with A at 14 and 13. With the
+gate taken out of ``rtl/sre_pulse_toggle.sv`` in a copy of the tree the
+run failed at phase 0 with these lines:
+
+::
+
+   CHECK FAILED [resets] 3473134000 ps, cycle 416743: decode error at rst_n, phase 0: rst_n after edge A-3 (A = 14), ERROR 00000001, expected 0
+   CHECK FAILED [resets] 3473134000 ps, cycle 416743: decode error at rst_n, phase 0: rst_n after edge A-3 (A = 14), irq rose at edge 14
+
+``.ci/run`` on a clean clone of commit 06a9f60, which carries the check,
+passed its 13 checks in 2387 s, beside the three layouts in detailed
+routing. Its mutants took 1363 s on B0 and 1481 s on D0, and only the
+``wait_valid`` mutant survived on each level.

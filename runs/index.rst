@@ -251,12 +251,17 @@ d15    629d3e3  GDS after detailed routing  +0.045    0           +0.057     0  
                 resumed; sign-off run
                 stopped, electrical fails
                 (flow's extraction)
-f15    7ddbc10  B0 on the present RTL,      -0.173    -0.54       +0.034     0         n/a     not recorded   mends.rst
-                global route (flow's
-                report); in detailed
-                routing at the last commit
+f15    7ddbc10  B0 on the RTL before the    -0.173    -0.54       +0.034     0         n/a     not recorded   mends.rst
+                crossing mend, global
+                route (flow's report);
+                did not reach GDS
 c07    7ddbc10  C0 on the present RTL,      -0.620    -11.69      +0.076     0         n/a     not recorded   mends.rst
                 global route, as f15
 d16    7ddbc10  D0 on the present RTL,      -0.213    -1.13       +0.058     0         n/a     not recorded   mends.rst
                 global route, as f15
+f16    84067d8  B0 with the crossing and    -1.216    -8.18       +0.013     0         n/a     not recorded   crossings.rst
+                held-pair mends, global
+                route (flow's report)
+c08    84067d8  C0, as f16                  -0.104    -0.26       +0.070     0         n/a     not recorded   crossings.rst
+d17    84067d8  D0, as f16                  -0.637    -1.94       +0.022     0         n/a     not recorded   crossings.rst
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================
