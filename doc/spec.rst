@@ -432,6 +432,11 @@ packets in between, in a run of at least three tiles of every plane at scale
 1 with rotation 90, every block holding exactly 32 coded symbols. It measures
 ``resize_cycles_per_block`` alike at scale 2 on both axes.
 
+A header leaves after the last word of the packet before it, so the count
+between two headers varies with the output data of the packets before them,
+by up to a few hundred cycles at 2 x 1/2; the rate holds over a long run,
+not between any two headers.
+
 9 Settings, Snapshot and Access Rules
 =====================================
 
@@ -497,8 +502,8 @@ settings load. ``STATUS.BUSY`` has no clear pin either, follows the engine's
 busy flag one ``clk`` edge later, and falls at the first ``clk`` edge of
 ``rst_n``. The two ends of a
 crossing clear at different edges, so toggle events are masked while
-either level is asserted. A reset of one domain alone therefore neither
-loses nor invents an event. ``test_mode`` bypasses all four synchronizers.
+either level is asserted. A reset of one domain alone therefore invents no
+event, and loses only those that have not left its domain. ``test_mode`` bypasses all four synchronizers.
 
 Each reset must stay asserted for at least 4 ``clk`` cycles (2 ``axil_clk``
 cycles), which keeps its level asserted until both ends of every crossing
