@@ -64,6 +64,10 @@ sourced_global_route  := scripts/clock_report.tcl
 sourced_eco           := scripts/clock_report.tcl scripts/rebuffer_chains.tcl
 sourced_final         := scripts/def_to_gds.py
 
+# B0's placement takes rebuffer chains out with the shared procedure; C0
+# and D0 use the one in their settings
+b0_sourced_detail_place := scripts/rebuffer_chains.tcl
+
 define stamp
 	@mkdir -p $(@D)
 	@sha256sum $(1) $(SETTINGS) > $@.new
@@ -78,7 +82,7 @@ $(FLOW_BUILD)/synth/sre.v: $(FLOW_BUILD)/synth/inputs.sha
 
 define stage_stamp
 $(FLOW_BUILD)/$(1)/inputs.sha: $(FLOW_BUILD)/$(previous_$(1)) FORCE
-	$$(call stamp,$(FLOW_BUILD)/$(previous_$(1)) flow/$(1).tcl $(timed_$(1)) $(sourced_$(1)))
+	$$(call stamp,$(FLOW_BUILD)/$(previous_$(1)) flow/$(1).tcl $(timed_$(1)) $(sourced_$(1)) $(b0_sourced_$(1)))
 endef
 $(foreach stage,$(STAGES),$(eval $(call stage_stamp,$(stage))))
 

@@ -6,6 +6,7 @@ source flow/settings.tcl
 set_thread_count $threads
 set out $build/detail_place
 file mkdir $out
+source scripts/rebuffer_chains.tcl
 
 read_db $build/scan/$design.odb
 load_timing
@@ -28,6 +29,13 @@ repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
+# Rebuffer chains out, and a second repair without them
+if {[remove_buffer_chains] > 0} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  remove_buffer_chains
+}
+
 # ------------------------------------------------------------------------------
 # Legalize
 # ------------------------------------------------------------------------------
@@ -38,6 +46,10 @@ detailed_placement
 # with a wider margin recovers what it cost
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap
+if {[remove_buffer_chains] > 0} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap -sequence "sizeup,swap"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

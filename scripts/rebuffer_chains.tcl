@@ -2,10 +2,17 @@
 # rebuffer_chains.tcl        Removal of rebuffer chains left by repair
 # ==============================================================================
 
-# A chain is a run of rebuffer cells in which each drives only the next.
-# Chains of at least the given length are taken out, their loads moved to
-# the chain's input net, and the number of cells removed is returned.
-proc remove_rebuffer_chains {length} {
+# Setup repair can string dozens of single-load rebuffer cells in one spot on
+# a side path and then fail on it (40 of them on the resizer's write register
+# in B0's detailed placement of run f16, 60 in C0's first). A chain is a run
+# of rebuffer cells in which each drives only the next.
+if {![info exists chain_length]} {
+  set chain_length 6
+}
+
+# Chains of at least the given length, each a list of instance names from
+# the one that the chain's input net drives
+proc find_rebuffer_chains {length} {
   set block [ord::get_db_block]
   set next  {}
   set inner {}
@@ -41,9 +48,30 @@ proc remove_rebuffer_chains {length} {
       lappend chains $chain
     }
   }
+  return $chains
+}
 
-  # The cells go by hand, because remove_buffers inside an incremental
-  # global route stops on the merged nets (GRT-0703)
+# Placement: chains of at least chain_length cells go by remove_buffers,
+# which keeps the netlist and the resizer's view of it together. Returns the
+# number of cells removed.
+proc remove_buffer_chains {} {
+  global chain_length
+  set chains [find_rebuffer_chains $chain_length]
+  set names  [concat {*}$chains]
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  puts "rebuffer chains: [llength $chains] removed, [llength $names] buffers"
+  return [llength $names]
+}
+
+# Routed database: chains of at least the given length are taken out by
+# hand, their loads moved to the chain's input net, because remove_buffers
+# inside an incremental global route stops on the merged nets (GRT-0703).
+# Returns the number of cells removed.
+proc remove_rebuffer_chains {length} {
+  set block   [ord::get_db_block]
+  set chains  [find_rebuffer_chains $length]
   set removed 0
   foreach chain $chains {
     set input  [[[$block findInst [lindex $chain 0]] findITerm A] getNet]
