@@ -908,12 +908,17 @@ module sre_resizer
     return sum[12:1];
   endfunction
 
-  logic        clipped;
+  // Clip flags, one for each output position, each taken in a flop of its
+  // own. A single flop for the line gathered the compares of all eight
+  // positions across the resizer and missed setup by 1.251 ns at 125 MHz
+  // (run d18's placement). The eight flags are ORed into clipped_taken,
+  // which takes the flag at the same edge as before.
+  logic [7:0]  clipped;
   logic [95:0] result0;
   logic [95:0] result1;
 
   always_comb begin
-    clipped = 1'b0;
+    clipped = '0;
     for (int x = 0; x < 8; x++) begin
       case (final_select0[2*x +: 2])
         SELECT_COPY: begin
@@ -921,24 +926,24 @@ module sre_resizer
         end
         SELECT_HALVE: begin
           result0[12*x +: 12] = halve_direct(signed'(side_final[13*(x/2) +: 13]));
-          clipped = clipped | halve_clips(signed'(side_final[13*(x/2) +: 13]));
+          clipped[x] = halve_clips(signed'(side_final[13*(x/2) +: 13]));
         end
         SELECT_SECOND: begin
           result0[12*x +: 12] = saturate(second_shifted[x]);
-          clipped = clipped | clips(second_shifted[x]);
+          clipped[x] = clips(second_shifted[x]);
         end
         default: begin
           result0[12*x +: 12] = saturate(first_shifted[x]);
-          clipped = clipped | clips(first_shifted[x]);
+          clipped[x] = clips(first_shifted[x]);
         end
       endcase
 
       if (final_halve1[x]) begin
         result1[12*x +: 12] = halve_direct(signed'(side_final[13*x +: 13]));
-        clipped = clipped | (final_clip1[x] && halve_clips(signed'(side_final[13*x +: 13])));
+        clipped[x] = clipped[x] | (final_clip1[x] && halve_clips(signed'(side_final[13*x +: 13])));
       end else begin
         result1[12*x +: 12] = saturate(second_shifted[x]);
-        clipped = clipped | (final_clip1[x] && clips(second_shifted[x]));
+        clipped[x] = clipped[x] | (final_clip1[x] && clips(second_shifted[x]));
       end
     end
   end
@@ -946,19 +951,19 @@ module sre_resizer
   // Results are registered before they fan out to the four stores. Both rows
   // of a held pair go to the tile buffer instead, and stay in the register
   // for at least four cycles while they wait for its port.
-  logic write_clipped;
+  logic [7:0] write_clipped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid0  <= 1'b0;
       write_valid1  <= 1'b0;
       write_hold    <= 1'b0;
-      write_clipped <= 1'b0;
+      write_clipped <= '0;
     end else begin
       write_valid0  <= last_q[3] && !final_hold;
       write_valid1  <= last_q[3] && two_rows && !final_hold;
       write_hold    <= last_q[3] && final_hold;
-      write_clipped <= last_q[3] && clipped;
+      write_clipped <= {8{last_q[3]}} & clipped;
     end
   end
 
@@ -979,7 +984,7 @@ module sre_resizer
   logic [1:0] saturated_q;
 
   always_ff @(posedge clk) begin
-    clipped_taken <= write_clipped;
+    clipped_taken <= |write_clipped;
     saturated_q   <= {saturated_q[0], clipped_taken};
   end
 
