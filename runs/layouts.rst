@@ -1,0 +1,100 @@
+.. ============================================================================
+.. layouts.rst        Layouts of the present RTL: runs f17 to f19, c09, d18 and d19
+.. ============================================================================
+
+===============================
+Layouts of the Present RTL
+===============================
+
+This record gives the runs that lay out the RTL with the stream input,
+reset crossing and held-pair mends (runs/mends.rst, runs/crossings.rst),
+and the flow and RTL changes that they led to. Timing is the flow's own
+report at the slow corner; hold is at the fast corner.
+
+1 Changes
+=========
+
+B0's placement and D0's clip flag
+---------------------------------
+
+B0's detailed placement on the RTL of commit 84067d8 (the inputs of run
+f16, which repeated exactly here) stopped at -0.610 ns on the resizer's
+write register. Setup repair had strung 40 single-load rebuffer cells in
+one spot, 27 x 23 um, on that path:
+
+::
+
+   _059861_/Y (sg13g2_o21ai_1)                  2.599
+   rebuffer37212 ... rebuffer37172, 40 cells     7.196
+   u_write.value[140]$_DFF_P_/D                  8.182   slack -0.610
+
+C0's placement takes such chains out after each repair and repairs again
+(``c0/flow/05_rebuffer_chains.patch``); B0's did not. B0's detailed
+placement now does the same with the procedure of
+``scripts/rebuffer_chains.tcl`` (commit ebfe419). The C0 and D0 stage
+scripts come out byte for byte as before.
+
+D0's detailed placement (run d17's inputs) missed by 1.261 ns at the
+resizer's ``write_clipped`` flop, its only failing end point. The flag
+ORs the clip compares of all eight output positions, which lie across the
+resizer from x = 480 um to x = 2470 um, and the cone crossed 0.7 mm wires
+behind single-size gates (a ``nand3b_1`` at 1.55 ns with 1.95 ns of
+slew). A D0 flow patch that buffered every wire over 600 um in placement
+repair (run d18) left it at -1.251 ns, and was dropped. D0's RTL now takes
+one clip flag a position, each cleared by ``rst_n`` as before, and ORs the
+eight into ``clipped_taken``, so the saturation flag reaches the register
+file at the same ``clk`` edge (commit 3b9d3ff). On this RTL sign-off's
+lock, design, bench (15 of 15), coverage and mutants checks passed on D0
+with ``wait_valid`` the one surviving mutant, and the reset sampling check
+listed no register on any level. B0 and C0 keep the single flag flop,
+which met timing on their placements.
+
+B0's decoder loop
+-----------------
+
+Run f17 reached global route at -0.506 ns, every failing end point on
+DT1's address. DT1's read into its capture registers held +0.471 ns, so
+the two stages together were below zero and no clock skew could meet
+both. The cone into DT1's address is built of single-size gates
+(``a221oi_1``, ``nand4_1``, ``o21ai_1``) that repair cannot size, as in
+C0 before section 16.4 of the specification. B0's synthesis now maps
+that cone without them, as C0's does (commit 9957fb0). Trial run f18 ran
+this synthesis and the stages to detailed placement at two threads in a
+scratch folder: every path met with 0.170 ns to spare, DT1's address at
++0.17 ns, against -0.148 ns on f17. B0 then synthesizes to 62,863 cells
+(f17: 62,362).
+
+2 Runs
+======
+
+Runs f17 (B0, ``make final THREADS=5``), c09 (C0, ``make c0-final
+THREADS=4``, the stage inputs of c08) and d19 (D0, ``make d0-final
+THREADS=5``) ran side by side on a new machine. c09's stages repeated
+c08's figures. The following table gives their stage figures.
+
+=======================  ============  ============  ============  ============
+Stage                    f17 (B0)      c09 (C0)      d19 (D0)      f19 (B0)
+=======================  ============  ============  ============  ============
+commit                   ebfe419       84067d8       3b9d3ff       9957fb0
+synthesized cells        62,362        53,618        54,152        62,863
+detailed placement       -0.148 ns     +0.220 ns     +0.183 ns
+after the tree           -1.484 ns     -2.281 ns     -1.927 ns
+post-tree repair         -0.310 ns     +0.064 ns     -0.319 ns
+global route, repaired   -0.506 ns     -0.104 ns     -0.222 ns
+TNS at global route      -4.66 ns      -0.26 ns      -1.67 ns
+hold at global route     -0.026 ns     +0.070 ns     +0.056 ns
+global-route overflow    0             0             0
+detailed routing         0 violations  0 violations  0 violations
+=======================  ============  ============  ============  ============
+
+D0's placement gate (``scripts/check_placed_gate.tcl`` on d19's detailed
+placement) read:
+
+::
+
+   pass  worst setup slack 0.183 ns, 0 end points below zero
+   pass  dt0 address stage takes 4.552 ns, at most 6.20
+   FAIL  dt1 address stage takes 6.951 ns, at most 6.20
+
+d19's worst paths at global route end in resizer lane registers
+(``g_lane[2].u_lane.partial_high[19]``, -0.22 ns).
