@@ -636,11 +636,7 @@ between the two pin edges and run f07 missed setup by 0.389 ns at DT1's
 address. In run f09 its cells still spread over about 480 um, and the path
 missed setup by 0.255 ns (f09b). The ECO stage buffers the single-size
 gates that drive long wires on that path, and run f10 meets it with
-0.041 ns to spare. Synthesis maps the cone into DT1's address, enable and
-write pins without the kit's single-size gates, as C0's does (section
-16.4), so that repair can size every gate on it: on the present RTL B0's
-placement missed there by 0.148 ns with them (run f17) and met with
-0.170 ns to spare without them (run f18). The decoder and dequantizer sit above DT0 and
+0.041 ns to spare. The decoder and dequantizer sit above DT0 and
 DT1, near the west pins.
 The requantizer, encoder and packer sit over QT and EC, and the output
 stage sits in the 160 um channel between OB0 and OB1, near the east pins. The

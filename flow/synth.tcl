@@ -92,28 +92,6 @@ set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 20.0"
 close $constraints
-
-# The cone into DT1's address, enable and write pins is mapped first,
-# without the kit's single-size gates, so that repair can size every gate on
-# the decoder loop, and the rest after it. B0's placement missed by
-# 0.148 ns on DT1's address behind such gates (run f17) and met with
-# 0.170 ns to spare with this mapping (run f18).
-set loop_macro   dt1
-set loop_pins    {A_ADDR A_MEN A_REN A_WEN A_BM A_DIN}
-set single_size  {
-  sg13g2_a221oi_1 sg13g2_a22oi_1 sg13g2_mux4_1 sg13g2_nand3_1 sg13g2_nand3b_1
-  sg13g2_nand4_1 sg13g2_o21ai_1 sg13g2_xnor2_1 sg13g2_xor2_1
-}
-set loop_pattern [lindex $macros [expr {[lsearch -exact $macros $loop_macro] + 1}]]
-set loop_args $dont_use_args
-foreach cell $single_size {
-  lappend loop_args -dont_use $cell
-}
-yosys select -set loop_macro c:$loop_pattern
-yosys select -assert-count 1 @loop_macro
-yosys select -set loop_cone @loop_macro "%ci1:+\[[join $loop_pins ,]\]" @loop_macro %d %cie* {t:$_*} %i
-yosys select -assert-min 1 @loop_cone
-yosys abc -D $abc_target_ps -liberty $cell_lib {*}$loop_args -constr $out/abc.constr @loop_cone
 yosys abc -D $abc_target_ps -liberty $cell_lib {*}$dont_use_args -constr $out/abc.constr
 
 yosys splitnets
