@@ -1035,8 +1035,10 @@ than 0.05 ns before the mean gets a buffer of its own, and a pin more than
 ----------------
 
 The other paths that held less than 0.333 ns (``clk``) or 0.666 ns
-(``axil_clk``) on release 1.1's layout are restructured as given in the
-following table. No latency at a port changes.
+(``axil_clk``) on release 1.1's layout, and the resizer's clip flag,
+which missed by 1.251 ns at D0's placement of the present RTL (run d18),
+are restructured as given in the following table. No latency at a port
+changes.
 
 ==================================  ==============================================
 Path                                Change
@@ -1055,6 +1057,9 @@ control limit read                  the limit word is taken a cycle ahead of the
                                     write
 output band skid gate               its enable comes from registered state, since
                                     the skid word is read only while it is valid
+resizer clip flag                   one flag flop for each output position, ORed
+                                    into the flop that takes the flag before it
+                                    crosses, at the same edge as in C0
 ==================================  ==============================================
 
 17.5 Placement

@@ -240,8 +240,9 @@ c06    bc82379  C0 on the mended RTL, ECO    -1.961    -4.82       +0.006     0 
 d15    81b6c9d  D0 on the mended RTL,        -0.308    -0.93       +0.037     0         n/a     not recorded   mends.rst
                 global route, stopped in
                 detailed routing
-f14    629d3e3  f13's extraction, ECO stage  +0.087    0           +0.054     0         n/a     not recorded   mends.rst
-                with rebuffer chains out,
+f14    629d3e3  f13's extraction, ECO       +0.087    0           +0.054     0         n/a     not recorded   mends.rst
+                stage with rebuffer chains
+                out,
                 GDS; sign-off run stopped
                 (flow's extraction)
 c06    629d3e3  GDS, sign-off run: every    +0.031    0           +0.053     0         0       1,459,422      mends.rst
@@ -264,4 +265,22 @@ f16    84067d8  B0 with the crossing and    -1.216    -8.18       +0.013     0  
                 route (flow's report)
 c08    84067d8  C0, as f16                  -0.104    -0.26       +0.070     0         n/a     not recorded   crossings.rst
 d17    84067d8  D0, as f16                  -0.637    -1.94       +0.022     0         n/a     not recorded   crossings.rst
+f17    ebfe419  B0 with the chain removal   +0.078    0           +0.051     0         0       not recorded   layouts.rst
+                in placement, GDS after
+                the ECO stage (flow's
+                extraction)
+f18    9957fb0  trial: B0 with the loop     +0.170    0           -0.349     n/a       n/a     not recorded   layouts.rst
+                cone mapped without
+                single-size gates,
+                detailed placement
+c09    84067d8  C0 on c08's stage inputs,   +0.116    0           +0.062     0         0       not recorded   layouts.rst
+                GDS after the ECO stage
+                (flow's extraction)
+d18    2c2e0bf  D0 with long wires          -1.251    not read    -0.340     n/a       n/a     not recorded   layouts.rst
+                buffered in placement
+                (patch not committed),
+                detailed placement
+d19    3b9d3ff  D0 with one clip flag a     -0.222    -1.67       +0.056     0         0       not recorded   layouts.rst
+                position, global route;
+                ECO stage not finished
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================
