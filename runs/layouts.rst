@@ -142,8 +142,8 @@ of a layout that needed it. c09's routed GDS is drawn in
 ``make b1`` on f17's final database placed B1's metal changes in spare
 groups ``spare_10_1`` (rounding), ``spare_7_15`` (flag) and
 ``spare_6_15`` (enable), with the saturation flag's 11 cells taken from
-``spare_7_11`` to ``spare_7_15`` and ``spare_6_15``, and its taps on
-``u_regfile.w_data`` found their nets (``build/b1/final/b1_eco.rpt``). At
+``spare_7_11`` to ``spare_7_15`` and ``spare_6_15``; its log names the
+write data tap ``u_regfile.w_data[8]`` (``build/b1/final/b1_eco.log``). At
 the last commit of this record its routing was not finished, and d19 was
 in its ECO stage. No base-layer XOR, sign-off
 run, own check after the layout or view has been made on f17, c09 or
