@@ -86,6 +86,28 @@ to     = ["u_axil_level.stage1"]
 modes  = ["func"]
 reason = "level of axil_rst_n for header acceptance, the settings and the crossing clear, asserted and released at clk edges"
 
+# The flops that send events to the other domain also take their own reset
+# port as data, so that no event leaves once the port is low. No scheme of
+# the sign-off command describes a port sampled in its own domain, so these
+# are listed as other and their structure is not checked. A port change
+# inside such a flop's aperture can leave it metastable. The flop then has
+# one clk period, less its path's delay, to settle before any other flop
+# samples it, as a synchronizer's first stage would, and either value is an
+# allowed outcome: the event leaves, or it is lost before it left.
+[[crossing]]
+scheme = "other"
+from   = ["axil_rst_n"]
+to     = ["request_toggle"]
+modes  = ["func"]
+reason = "axil_rst_n gates the request toggle of the register file, which flips only while the port is high. After a port change at an axil_clk edge either value sends or loses the request"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["answer_toggle", "decode_error_toggle", "encode_error_toggle", "engine_busy"]
+modes  = ["func"]
+reason = "rst_n gates the answer and error toggles, which flip only while the port is high, and clears the busy flag at the next clk edge. After a port change at a clk edge either value sends or loses the event, or shows busy for one more edge"
+
 # ------------------------------------------------------------------------------
 # Netlist structure
 # ------------------------------------------------------------------------------
