@@ -413,9 +413,11 @@ next word at the switch, so the decoder moves to the next tile without an
 idle cycle. A coefficient in the group of eight rows that the fill writer is
 clearing is written as a full row, with zeros in the other lanes, so the
 first block of a tile never waits for the clear of its bank. The back end
-emits one coefficient a cycle and the encoder one symbol a cycle.
-The encoder takes two zeros in one cycle where it has to catch up after a
-ZRL, so ZRLs cost no cycle.
+emits one coefficient a cycle and the encoder one symbol a cycle. Where
+the encoder has fallen behind after a header, a ZRL or an end symbol, it
+takes a zero together with the coefficient after it in one cycle: two zeros
+at any run length, or a zero and a nonzero coefficient while the run is
+below 15. Those symbols therefore cost no cycle in blocks that hold zeros.
 
 When resizing, an output block takes ``max(64, 8 ceil(32 / LANES))``
 cycles, counted as in section 5.4.
