@@ -3,21 +3,21 @@ sre,bench_cycles_per_block,64
 sre,bench_lanes,4
 sre,bench_resize_cycles_per_block,64
 sre,bench_resize_worst_cycles_per_block,64
-sre,cell_area_um2,1.48653e+06
-sre,core_area_um2,4.07034e+06
-sre,die_area_um2,4.15927e+06
-sre,excepted_endpoints,26
+sre,cell_area_um2,1.49177e+06
+sre,core_area_um2,4.08919e+06
+sre,die_area_um2,4.17833e+06
+sre,excepted_endpoints,30
 sre,exceptions,4
-sre,hold_slack_ns,0.052063
+sre,hold_slack_ns,0.051299
 sre,max_delays_ns,4
 sre,period_ns,8.333
-sre,power_mw,85.2049
+sre,power_mw,83.5398
 sre,resize_rate_excess_cycles,0
 sre,resize_worst_excess_cycles,0
-sre,setup_slack_ns,0.040851
-sre,synth_cells,61408
-sre,timed_endpoints,46903
-sre,wire_length_um,5.65894e+06
+sre,setup_slack_ns,0.077617
+sre,synth_cells,62352
+sre,timed_endpoints,46986
+sre,wire_length_um,5.7156e+06
 sre_b1,bench_cycles_per_block,64
 sre_b1,bench_lanes,4
 sre_b1,bench_resize_cycles_per_block,64
@@ -41,21 +41,21 @@ sre_c0,bench_cycles_per_block,64
 sre_c0,bench_lanes,4
 sre_c0,bench_resize_cycles_per_block,64
 sre_c0,bench_resize_worst_cycles_per_block,64
-sre_c0,cell_area_um2,1.45157e+06
-sre_c0,core_area_um2,3.95284e+06
-sre_c0,die_area_um2,4.04048e+06
-sre_c0,excepted_endpoints,20
+sre_c0,cell_area_um2,1.46144e+06
+sre_c0,core_area_um2,3.97066e+06
+sre_c0,die_area_um2,4.05849e+06
+sre_c0,excepted_endpoints,32
 sre_c0,exceptions,4
-sre_c0,hold_slack_ns,0.062282
+sre_c0,hold_slack_ns,0.061601
 sre_c0,max_delays_ns,4
 sre_c0,period_ns,8.333
-sre_c0,power_mw,64.9351
+sre_c0,power_mw,62.9236
 sre_c0,resize_rate_excess_cycles,0
 sre_c0,resize_worst_excess_cycles,0
-sre_c0,setup_slack_ns,0.142889
-sre_c0,synth_cells,52738
-sre_c0,timed_endpoints,47646
-sre_c0,wire_length_um,5.47916e+06
+sre_c0,setup_slack_ns,0.115755
+sre_c0,synth_cells,53608
+sre_c0,timed_endpoints,47743
+sre_c0,wire_length_um,5.50944e+06
 sre_d0,bench_cycles_per_block,64
 sre_d0,bench_lanes,4
 sre_d0,bench_resize_cycles_per_block,64
