@@ -283,4 +283,14 @@ d18    2c2e0bf  D0 with long wires          -1.251    not read    -0.340     n/a
 d19    3b9d3ff  D0 with one clip flag a     -0.222    -1.67       +0.056     0         0       not recorded   layouts.rst
                 position, global route;
                 ECO stage not finished
+f20    1203508  B0 at make signoff's six    +0.078    0           +0.051     0         0       1,491,771      present_signoff.rst
+                threads, GDS and whole
+                sign-off run
+c10    1203508  C0, as f20                  +0.116    0           +0.062     0         0       1,461,439      present_signoff.rst
+d20    1203508  D0, as f20, to GDS;         -0.097    -0.125      +0.053     0         0       not recorded   present_signoff.rst
+                sign-off's slack check
+                only
+d21    4bb563d  D0 with the second ECO      +0.028    0           +0.053     0         0       not recorded   present_signoff.rst
+                round's sizing, GDS and
+                whole sign-off run
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================

@@ -25,7 +25,7 @@ sre_b1,bench_resize_worst_cycles_per_block,64
 sre_b1,cell_area_um2,1.48653e+06
 sre_b1,core_area_um2,4.07034e+06
 sre_b1,die_area_um2,4.15927e+06
-sre_b1,excepted_endpoints,26
+sre_b1,excepted_endpoints,30
 sre_b1,exceptions,4
 sre_b1,hold_slack_ns,0.052077
 sre_b1,max_delays_ns,4
@@ -63,12 +63,12 @@ sre_d0,bench_resize_worst_cycles_per_block,64
 sre_d0,cell_area_um2,1.46698e+06
 sre_d0,core_area_um2,3.97142e+06
 sre_d0,die_area_um2,4.05926e+06
-sre_d0,excepted_endpoints,26
+sre_d0,excepted_endpoints,32
 sre_d0,exceptions,4
 sre_d0,hold_slack_ns,0.050451
 sre_d0,max_delays_ns,4
 sre_d0,period_ns,8
-sre_d0,power_mw,69.0619
+sre_d0,power_mw,67.443
 sre_d0,resize_rate_excess_cycles,0
 sre_d0,resize_worst_excess_cycles,0
 sre_d0,setup_slack_ns,0.074103
