@@ -19,9 +19,6 @@ module sre_huff_enc (
   input  logic        value_block_last,
   input  logic        value_tile_first,
   input  logic        value_tile_last,
-  input  logic [1:0]  tile_plane,
-  input  logic [7:0]  tile_width,
-  input  logic [7:0]  tile_height,
 
   // EC table
   output logic        ec_read,
@@ -46,11 +43,9 @@ module sre_huff_enc (
   // Symbols issued and not yet taken by the packer
   localparam int SYMBOL_CREDIT = 4;
 
-  typedef enum logic [1:0] {
-    KIND_DC     = 2'd0,
-    KIND_AC     = 2'd1,
-    KIND_HEADER = 2'd2,
-    KIND_END    = 2'd3
+  typedef enum logic {
+    KIND_DC = 1'b0,
+    KIND_AC = 1'b1
   } kind_t;
 
   typedef struct packed {
@@ -62,8 +57,12 @@ module sre_huff_enc (
     logic        tile_last;
   } entry_t;
 
+  // The header travels with the tile's DC and the tile end with its last
+  // symbol, so neither takes an issue cycle of its own
   typedef struct packed {
     kind_t       kind;
+    logic        header;
+    logic        tile_end;
     logic [7:0]  address;
     logic [10:0] extra;
     logic [3:0]  extra_length;
@@ -192,21 +191,18 @@ module sre_huff_enc (
   logic       credit;
   logic [5:0] run;
   logic [5:0] run_next;
-  logic       header_sent;
-  logic       end_pending;
   request_t   choice;
   logic       choice_valid;
   logic       head_zero;
   logic       second_zero;
   logic       second_joins;
   logic       issue;
-  logic       finish_tile;
 
   assign head_zero   = (head.size == 4'd0);
   assign second_zero = (second.size == 4'd0);
 
   // A zero may take its successor in the same cycle, which wins back the
-  // cycles spent on ZRL, header and end symbols
+  // cycles spent on ZRL symbols
   assign second_joins = second_valid & ~head.block_last & (second_zero | (run < 6'd15));
 
   always_comb begin
@@ -215,21 +211,13 @@ module sre_huff_enc (
     choice_valid       = 1'b0;
     take               = 2'd0;
     run_next           = run;
-    finish_tile        = 1'b0;
 
-    if (!credit) begin
+    if (!credit || !head_valid) begin
       choice_valid = 1'b0;
-    end else if (end_pending) begin
-      choice_valid = 1'b1;
-      choice.kind  = KIND_END;
-    end else if (!head_valid) begin
-      choice_valid = 1'b0;
-    end else if (head.tile_first && !header_sent) begin
-      choice_valid = 1'b1;
-      choice.kind  = KIND_HEADER;
     end else if (head.dc) begin
       choice_valid        = 1'b1;
       choice.kind         = KIND_DC;
+      choice.header       = head.tile_first;
       choice.address      = {4'd0, head.size};
       choice.extra        = head.bits;
       choice.extra_length = head.size;
@@ -247,21 +235,21 @@ module sre_huff_enc (
         choice.extra_length = head.size;
         take                = 2'd1;
         run_next            = '0;
-        finish_tile         = head.tile_last;
+        choice.tile_end     = head.tile_last;
       end
     end else if (head.block_last) begin
-      choice_valid   = 1'b1;
-      choice.address = 8'h00;
-      take           = 2'd1;
-      run_next       = '0;
-      finish_tile    = head.tile_last;
+      choice_valid    = 1'b1;
+      choice.address  = 8'h00;
+      choice.tile_end = head.tile_last;
+      take            = 2'd1;
+      run_next        = '0;
     end else if (second_joins && second_zero) begin
       take = 2'd2;
       if (second.block_last) begin
-        choice_valid   = 1'b1;
-        choice.address = 8'h00;
-        run_next       = '0;
-        finish_tile    = second.tile_last;
+        choice_valid    = 1'b1;
+        choice.address  = 8'h00;
+        choice.tile_end = second.tile_last;
+        run_next        = '0;
       end else begin
         run_next = run + 6'd2;
       end
@@ -270,9 +258,9 @@ module sre_huff_enc (
       choice.address      = {run[3:0] + 4'd1, second.size};
       choice.extra        = second.bits;
       choice.extra_length = second.size;
+      choice.tile_end     = second.tile_last;
       take                = 2'd2;
       run_next            = '0;
-      finish_tile         = second.tile_last;
     end else begin
       take     = 2'd1;
       run_next = run + 6'd1;
@@ -281,26 +269,12 @@ module sre_huff_enc (
 
   assign issue = choice_valid;
 
-  // Run and framing state
+  // Zero run
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run         <= '0;
-      header_sent <= 1'b0;
-      end_pending <= 1'b0;
+      run <= '0;
     end else begin
       run <= run_next;
-
-      if (issue && choice.kind == KIND_HEADER) begin
-        header_sent <= 1'b1;
-      end else if (take != 2'd0) begin
-        header_sent <= 1'b0;
-      end
-
-      if (issue && choice.kind == KIND_END) begin
-        end_pending <= 1'b0;
-      end else if (finish_tile) begin
-        end_pending <= 1'b1;
-      end
     end
   end
 
@@ -331,7 +305,7 @@ module sre_huff_enc (
     lookup3 <= lookup2;
   end
 
-  assign ec_read    = lookup_valid[1] & (lookup1.kind == KIND_DC || lookup1.kind == KIND_AC);
+  assign ec_read    = lookup_valid[1];
   assign ec_address = lookup1.address;
 
   // ==========================================================================
@@ -344,8 +318,6 @@ module sre_huff_enc (
   logic        no_code;
   logic [31:0] made_bits;
   logic [5:0]  made_length;
-  logic        made_header;
-  logic        made_end;
 
   assign code        = (lookup3.kind == KIND_DC) ? ec_read_data[47:32] : ec_read_data[15:0];
   assign code_length = (lookup3.kind == KIND_DC) ? ec_read_data[52:48] : ec_read_data[20:16];
@@ -360,29 +332,13 @@ module sre_huff_enc (
   end
 
   always_comb begin
-    made_header = 1'b0;
-    made_end    = 1'b0;
-    case (lookup3.kind)
-      KIND_HEADER: begin
-        made_bits   = {8'hFF, 6'b110100, tile_plane, tile_width, tile_height};
-        made_length = 6'd32;
-        made_header = 1'b1;
-      end
-      KIND_END: begin
-        made_bits   = '0;
-        made_length = '0;
-        made_end    = 1'b1;
-      end
-      default: begin
-        if (no_code) begin
-          made_bits   = '0;
-          made_length = '0;
-        end else begin
-          made_bits   = (32'(code & code_mask) << lookup3.extra_length) | 32'(lookup3.extra);
-          made_length = 6'(code_length) + 6'(lookup3.extra_length);
-        end
-      end
-    endcase
+    if (no_code) begin
+      made_bits   = '0;
+      made_length = '0;
+    end else begin
+      made_bits   = (32'(code & code_mask) << lookup3.extra_length) | 32'(lookup3.extra);
+      made_length = 6'(code_length) + 6'(lookup3.extra_length);
+    end
   end
 
   // Missing code
@@ -390,7 +346,7 @@ module sre_huff_enc (
     if (!rst_n) begin
       encode_error <= 1'b0;
     end else begin
-      encode_error <= lookup_valid[3] & (lookup3.kind == KIND_DC || lookup3.kind == KIND_AC) & no_code;
+      encode_error <= lookup_valid[3] & no_code;
     end
   end
 
@@ -410,7 +366,7 @@ module sre_huff_enc (
 
   assign symbol_occupancy_next = symbol_occupancy + 3'(issue) - 3'(symbol_valid & symbol_ready);
 
-  assign made_symbol = {made_bits, made_length, made_header, made_end};
+  assign made_symbol = {made_bits, made_length, lookup3.header, lookup3.tile_end};
   assign bypass      = (symbol_count == 3'd0);
   assign symbol_pop  = symbol_valid & symbol_ready & ~bypass;
   assign symbol_push = lookup_valid[3] & ~(bypass & symbol_ready);
