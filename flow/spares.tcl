@@ -127,6 +127,7 @@ foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $tiles]
   set prefix spare_${column}_$row
   set low  [odb::dbNet_create $block ${prefix}_low]
   set high [odb::dbNet_create $block ${prefix}_high]
+  set members {}
   foreach {kind master number} $spare_group {
     for {set index 0} {$index < $number} {incr index} {
       set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind$index]
@@ -152,7 +153,57 @@ foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $tiles]
         lappend untouched $inst
       }
       lappend spares [list $inst $column $row]
+      lappend members [list [[$inst getMaster] getWidth] $inst]
     }
+  }
+
+  # A tile whose rows are cut, by the core's edge or a macro's halo, to less
+  # than twice the seed margin leaves legalization too little room to keep a
+  # group inside it. Its cells are packed from the east end inward into the
+  # rows nearest the seed and held FIRM, so that the rest is legalized around
+  # them. Unpacked, the flop of tile 25,2 (a 19.5 um strip at the east edge)
+  # went to tile 24,2 in runs d08 and c10, and that of tile 21,1 (20.6 um
+  # beside OB0) to tile 21,2 in run f20.
+  set west  [expr {[$core xMin] + $column * $tile}]
+  set east  [expr {min($west + $tile, [$core xMax])}]
+  set south [expr {[$core yMin] + $row * $tile}]
+  set north [expr {min($south + $tile, [$core yMax])}]
+  if {$widest < 2 * $margin} {
+    set candidates {}
+    foreach candidate [$block getRows] {
+      set box [$candidate getBBox]
+      if {[$box yMin] >= $south && [$box yMax] <= $north && [$box xMax] > $west && [$box xMin] < $east} {
+        lappend candidates [list [expr {abs([$box yMin] - $y)}] $candidate]
+      }
+    }
+    set queue [lsort -integer -decreasing -index 0 $members]
+    foreach entry [lsort -integer -index 0 $candidates] {
+      set candidate [lindex $entry 1]
+      set box    [$candidate getBBox]
+      set start  [expr {max([$box xMin], $west)}]
+      set cursor [expr {min([$box xMax], $east)}]
+      set waiting {}
+      foreach member $queue {
+        lassign $member width inst
+        set place_x [expr {[$box xMin] + (($cursor - $width - [$box xMin]) / $site_dbu) * $site_dbu}]
+        if {$place_x >= $start} {
+          $inst setOrient [$candidate getOrient]
+          $inst setLocation $place_x [$box yMin]
+          $inst setPlacementStatus FIRM
+          set cursor $place_x
+        } else {
+          lappend waiting $member
+        }
+      }
+      set queue $waiting
+      if {$queue eq {}} {
+        break
+      }
+    }
+    if {$queue ne {}} {
+      error "spare group $prefix does not fit its tile"
+    }
+    puts "spare group $prefix packed at the core's edge"
   }
   puts $report [format "%-16s %5d cells  %s" $prefix [expr {[dict exists $cells $key] ? $count : 0}] $clock]
   incr groups
@@ -188,5 +239,8 @@ foreach spare $spares {
   $inst setPlacementStatus FIRM
 }
 puts "spare cells outside their tile: $strays"
+if {$strays > 0} {
+  error "$strays spare cells were legalized outside their tile"
+}
 
 write_db $out/$design.odb
