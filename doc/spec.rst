@@ -413,20 +413,26 @@ next word at the switch, so the decoder moves to the next tile without an
 idle cycle. A coefficient in the group of eight rows that the fill writer is
 clearing is written as a full row, with zeros in the other lanes, so the
 first block of a tile never waits for the clear of its bank. The back end
-emits one coefficient a cycle and the encoder one symbol a cycle. Where
-the encoder has fallen behind after a header, a ZRL or an end symbol, it
+emits one coefficient a cycle and the encoder one symbol a cycle. A tile's
+header goes out with its first DC symbol and the padding that ends the tile
+with its last symbol, so neither costs the encoder a cycle, whatever zeros
+the output blocks hold. A ZRL takes a cycle with no coefficient. Where the
+encoder has fallen behind after a ZRL or while the packer held it back, it
 takes a zero together with the coefficient after it in one cycle: two zeros
 at any run length, or a zero and a nonzero coefficient while the run is
-below 15. Those symbols therefore cost no cycle in blocks that hold zeros.
+below 15.
 
 When resizing, an output block takes ``max(64, 8 ceil(32 / LANES))``
 cycles, counted as in section 5.4.
 
-The packer takes at most one symbol (up to 27 bits) and writes at most one
-word a cycle. It holds a symbol back only while more than 8 stuffed bytes
-wait for the output band. A block can stall only when its stuffed stream
-exceeds four bytes a cycle, which needs more than one stuffed byte in a word
-on average, since 27 coded bits are at most 3.4 bytes.
+The packer takes at most one symbol (up to 27 bits) a cycle, together with
+the header ahead of a DC symbol or the padding after a tile's last symbol,
+and writes at most one word a cycle. One symbol adds at most 13 bytes to
+its byte queue of 32: ten stuffed bytes, and three of alignment at a packet
+end. It holds a symbol back only while more than 16 stuffed bytes wait for
+the output band. A block can stall only when its stuffed stream exceeds four
+bytes a cycle, which needs more than one stuffed byte in a word on average,
+since 27 coded bits are at most 3.4 bytes.
 
 The bench measures ``cycles_per_block`` as the clk cycles from the header of
 the second output packet to the header of the last, over the blocks of the
@@ -890,7 +896,7 @@ resizer accumulators and addends    433    product in this or the last cycle
 resizer store row                   96     store read
 resizer lane operands               104    a lane issues
 resizer lane partial products       156    a lane issued in the last cycle
-packer byte queue                   128    byte enable of the word
+packer byte queue                   256    byte enable of the word
 stream input skid, queue, parser    283    pop or push of each
 rotator emission queue              104    push
 SRAM captures (TB, EC, OB)          391    read in the last cycle
