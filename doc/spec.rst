@@ -810,7 +810,13 @@ antenna rule. The spare flip-flops keep their scan connections.
 14 Known Limitations
 ====================
 
-No limitation of revision B0 is known.
+The event flops of the crossings take their own domain's reset port at
+their data pins, so that no event leaves once the port is low (section
+10.2). A change of the port inside such a flop's aperture can leave it
+metastable, with one clk period to settle before another flop samples it.
+Sign-off lists these five crossings as ``other`` and does not verify them,
+and the testbench, which changes inputs only between clock edges, does not
+exercise the case. No other limitation of the present RTL is known.
 
 15 RTL Freeze
 =============
