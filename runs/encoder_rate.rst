@@ -74,3 +74,23 @@ that fault put into the mended B0 RTL, the held run at ``+scale_rot=06``
 passed (64.0000 on the spaced tiles), so the spaced tiles no longer test
 the catch-up. The catch-up now wins back ZRL cycles and cycles in which the
 packer held the encoder back (specification, section 8).
+
+The held run's catch-up group (commit effd336) sends the spaced tiles 32
+times and holds ``m_axis_tready`` low once in every odd packet, long enough
+that the packer holds the encoder for four or five cycles while its queue
+of 16 still has room. The following table gives the group on the RTL of
+commit 882e210 and on copies with the fault, over 1,920 counted blocks.
+
+=====  ======================  ======================
+Level  RTL 882e210             With the fault
+=====  ======================  ======================
+B0     122,880 cycles,         122,900 cycles,
+       64.0000, pass           64.0104, fail
+C0     122,880, 64.0000, pass  122,895, 64.0078, fail
+D0     122,880, 64.0000, pass  122,895, 64.0078, fail
+=====  ======================  ======================
+
+Its margins are narrow. The stall ends 13 cycles before the cycle at which
+word 1028 of the same tile left without a stall. In sweeps of 24 tiles the
+RTL of 882e210 lost cycles with the stall ending 10 cycles before on B0 and
+11 on C0 and D0, and the faulty copy passed with 15 on B0.

@@ -3,40 +3,40 @@ sre,bench_cycles_per_block,64
 sre,bench_lanes,4
 sre,bench_resize_cycles_per_block,64
 sre,bench_resize_worst_cycles_per_block,64
-sre,cell_area_um2,1.49177e+06
-sre,core_area_um2,4.08919e+06
-sre,die_area_um2,4.17833e+06
-sre,excepted_endpoints,30
+sre,cell_area_um2,1.52049e+06
+sre,core_area_um2,4.14293e+06
+sre,die_area_um2,4.23263e+06
+sre,excepted_endpoints,34
 sre,exceptions,4
-sre,hold_slack_ns,0.051299
+sre,hold_slack_ns,0.017962
 sre,max_delays_ns,4
 sre,period_ns,8.333
-sre,power_mw,83.5398
+sre,power_mw,84.7091
 sre,resize_rate_excess_cycles,0
 sre,resize_worst_excess_cycles,0
-sre,setup_slack_ns,0.077617
-sre,synth_cells,62352
-sre,timed_endpoints,46986
-sre,wire_length_um,5.7156e+06
+sre,setup_slack_ns,0.034931
+sre,synth_cells,64148
+sre,timed_endpoints,47756
+sre,wire_length_um,5.86525e+06
 sre_b1,bench_cycles_per_block,64
 sre_b1,bench_lanes,4
 sre_b1,bench_resize_cycles_per_block,64
 sre_b1,bench_resize_worst_cycles_per_block,64
-sre_b1,cell_area_um2,1.48653e+06
-sre_b1,core_area_um2,4.07034e+06
-sre_b1,die_area_um2,4.15927e+06
-sre_b1,excepted_endpoints,30
+sre_b1,cell_area_um2,1.52049e+06
+sre_b1,core_area_um2,4.14293e+06
+sre_b1,die_area_um2,4.23263e+06
+sre_b1,excepted_endpoints,34
 sre_b1,exceptions,4
-sre_b1,hold_slack_ns,0.052077
+sre_b1,hold_slack_ns,0.017971
 sre_b1,max_delays_ns,4
 sre_b1,period_ns,8.333
-sre_b1,power_mw,85.2967
+sre_b1,power_mw,84.7971
 sre_b1,resize_rate_excess_cycles,0
 sre_b1,resize_worst_excess_cycles,0
-sre_b1,setup_slack_ns,0.043204
-sre_b1,synth_cells,61533
-sre_b1,timed_endpoints,46915
-sre_b1,wire_length_um,5.66174e+06
+sre_b1,setup_slack_ns,0.034915
+sre_b1,synth_cells,64198
+sre_b1,timed_endpoints,47768
+sre_b1,wire_length_um,5.86672e+06
 sre_c0,bench_cycles_per_block,64
 sre_c0,bench_lanes,4
 sre_c0,bench_resize_cycles_per_block,64

@@ -4,14 +4,15 @@
 
 source flow/settings.tcl
 set_thread_count $threads
-set out build/layout_checks/clocks
-file mkdir $out
-
 proc setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 
 set database    [setting CLOCK_DATABASE $build/final/$design.odb]
+
+# A folder for each database, since the levels' checks run side by side
+set out build/layout_checks/clocks/[join [lrange [file split [file normalize $database]] end-3 end-1] _]
+file mkdir $out
 set max_latency [setting CLOCK_MAX_LATENCY 3.0]
 set max_skew    [setting CLOCK_MAX_SKEW 0.6]
 set modes       [setting CLOCK_MODES {func constraints/sre_func.sdc shift constraints/sre_shift.sdc}]

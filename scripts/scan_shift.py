@@ -305,6 +305,10 @@ def main():
     parser.add_argument("--break", dest="broken", type=int, metavar="CHAIN", choices=range(CHAINS),
                         help="swap the scan data nets of two neighbouring flops of CHAIN in the simulated copy")
     arguments = parser.parse_args()
+
+    # A folder for each database, since the levels' checks run side by side
+    global BUILD
+    BUILD = BUILD / "_".join(arguments.database.resolve().parts[-4:-1])
     BUILD.mkdir(parents=True, exist_ok=True)
 
     netlist = arguments.netlist
