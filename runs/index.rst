@@ -297,11 +297,11 @@ f21    68f66ef  B0 with the header and end  +0.035    0           +0.018     0  
                 mend and spare packing,
                 GDS, whole sign-off run
                 (die area over its goal)
-c11    68f66ef  C0, as f21                  @@C11_WNS@@    0           @@C11_HOLD@@     0         0       @@C11_AREA@@      layouts_f21.rst
+c11    68f66ef  C0, as f21                  +0.072    0           +0.053     0         0       not recorded   layouts_f21.rst
 d22    68f66ef  D0, as f21, GDS; sign-off   +0.131    0           +0.057     0         0       not recorded   layouts_f21.rst
                 failed its clocks check
                 (flow's extraction)
-d23    2deb24f  D0 with the slow clock pin  @@D23_WNS@@    0           @@D23_HOLD@@     0         0       @@D23_AREA@@      layouts_f21.rst
+d23    2deb24f  D0 with the slow clock pin  +0.109    0           +0.057     0         0       not recorded   layouts_f21.rst
                 step in its ECO stage,
                 GDS, whole sign-off run
 =====  =======  ==========================  ========  ==========  =========  ========  ======  =============  ===============================

@@ -85,8 +85,10 @@ B0     f21           68f66ef         SIGNOFF FAIL: 28 checks passed, goals
                                      failed on die area (below)
 B1     f21 and       68f66ef         SIGNOFF FAIL: 29 checks passed, goals
        ``make b1``                   failed on die area
-C0     c11           @@C0_COMMIT@@         @@C0_VERDICT@@
-D0     d23           @@D0_COMMIT@@         @@D0_VERDICT@@
+C0     c11           c76bdb1         26 checks passed, none failed; not
+                                     finished
+D0     d23           c76bdb1         26 checks passed, none failed; not
+                                     finished
 =====  ============  ==============  ======================================
 
 ``make signoff`` itself ended with 13 steps passed and 4 failed: B0's and
@@ -120,6 +122,10 @@ insertion, 0.534 ns skew, slow), the rounding carry, the base-layer XOR of
 B1 against B0 (35 layers), and the hand-off views with their SDC check.
 B1's change took the spare groups 10_2 (rounding), 7_15 (flag) and 6_15
 (enable).
+
+C0's and D0's runs were in gate-level simulation at the last commit, so
+runs/signoff.csv still holds their figures of runs c10 and d21, and B0's
+and B1's those of f21.
 
 The testbench commits that followed 68f66ef (effd336, c76bdb1) add the
 catch-up group. B0's bench check on c76bdb1 passed (14 of 14, catch-up
