@@ -19,13 +19,14 @@ The following table gives the flow's own figures (slow corner, setup and
 hold in ns). Placement and global route use estimated parasitics, and the
 ECO columns the flow's extraction.
 
-======  ==========  ============  ==============  ===============  ===============
-Run     Placement   Global route  Extraction      ECO round 1      ECO round 2
-======  ==========  ============  ==============  ===============  ===============
-f21     +0.191      -1.604        -0.981 / +0.017 +0.008 / -0.067  +0.035 / +0.051
-c11     -0.172      -1.735        -4.451 / +0.048 -1.608 / +0.053  +0.072 / +0.053
-d22     +0.197      -0.209        -0.691 / +0.015 +0.063 / +0.057  +0.131 / +0.057
-======  ==========  ============  ==============  ===============  ===============
+======  ==========  ============  ===============  ===============  ===============
+Run     Placement   Global route  Extraction       ECO round 1      ECO round 2
+======  ==========  ============  ===============  ===============  ===============
+f21     +0.191      -1.604        -0.981 / +0.017  +0.008 / -0.067  +0.035 / +0.051
+c11     -0.172      -1.735        -4.451 / +0.048  -1.608 / +0.053  +0.072 / +0.053
+d22     +0.197      -0.209        -0.691 / +0.015  +0.063 / +0.057  +0.131 / +0.057
+d23     as d22      as d22        as d22           +0.033 / +0.057  +0.109 / +0.057
+======  ==========  ============  ===============  ===============  ===============
 
 Global routing had no overflow on any level, and detailed routing ended
 with no violation.
